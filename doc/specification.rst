@@ -1,0 +1,400 @@
+Vegreville-KEY specification
+============================
+
+Vegreville-KEY is a luminance keyer with key shaping. It takes one UHD luma
+sample per clock at 1.0625 GHz and returns a shaped key and a shadow key for
+every pixel, at a fixed latency of three lines plus K clocks. It is hardened
+as one flat ASAP7 block, ``keyer``, with eight 2048x39 line memories. Ports
+and registers are given in the interface document (``doc/interface.rst``);
+this document gives the function, the frame timing, and the plan of the
+hardware: pipeline, memories, clocking, scan and floorplan.
+
+Function
+--------
+
+Each output pixel goes through five steps. The settings below are the
+active settings of the frame (see Settings). Coordinates are x = 0 to W-1
+across a line and y = 0 to LINES-1 down the frame. ``clamp(a, lo, hi)``
+limits a to the range, and all divisions are shifts of non-negative
+integers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Definition
+   * - Key generator
+     - d = max(0, Y - CLIP), p = d x GAIN, k = min(65535, p >> 2).
+       Y and CLIP are 10-bit codes, GAIN is u8.8, and k is u0.16 with Y
+       taken as Y/1024.
+   * - Horizontal filter
+     - With T = HTAPS and c = (T-1)/2:
+       s = sum over i of HCOEF[i] x k(clamp(x+i-c, 0, W-1), y),
+       h = min(65535, (s + 2048) >> 12).
+       With FILTER_EN = 0, h = k.
+   * - Vertical filter
+     - s = sum over j = 0 to 4 of VCOEF[j] x h(x, clamp(y+j-2, 0, LINES-1)),
+       v = min(65535, (s + 2048) >> 12).
+       With FILTER_EN = 0, v = h.
+   * - Erode/dilate
+     - MORPH = 1: e = minimum of v over the 3x3 window at (x, y);
+       MORPH = 2: the maximum; MORPH = 0 or 3: e = v(x, y). Window
+       coordinates are clamped to the picture as above.
+       e is the shaped key.
+   * - Shadow
+     - dx = clamp(SHADOW_X, -16, 16), dy = min(SHADOW_Y, 2).
+       src = e(x-dx, y-dy) where 0 <= x-dx < W and y-dy >= 0, else 0.
+       sh = (SHADOW_LEVEL x src + 128) >> 8. With SHADOW_EN = 0, sh = 0.
+   * - Output
+     - ``kout_key`` = min(1023, (e + 32) >> 6),
+       ``kout_shadow`` = min(1023, (sh + 32) >> 6).
+
+Rounding is half up everywhere and each result saturates before it is
+passed on, so a shaped key from 0xFFE0 to 0xFFFF gives 1023, never 0.
+Coefficient sums may exceed 1.0; the saturation handles it. A unit's own
+enable changes only the values, never the timing: the key keeps its
+latency with the filter, erode/dilate or shadow switched off.
+
+Video timing
+------------
+
+A line starts at a start of line (SOL): a cycle with ``vin_valid`` and
+``vin_sol`` high. A frame starts at a start of frame (SOF): an SOL with
+``vin_sof`` high. The first line of a frame sets the frame's width W: the
+number of consecutive cycles with ``vin_valid`` high from its SOL, ended by
+the first cycle with ``vin_valid`` low or with a new SOL. Every later line of
+the frame is taken as exactly the W samples of ``vin_luma`` in the W cycles
+from its SOL, whatever ``vin_valid`` does in them. The line period P is the
+number of cycles between the last two SOLs taken in the frame.
+
+A legal input has a constant W and P within a frame, W even from 64 to
+3840, at least 32 cycles of horizontal blanking (P >= W + 32), exactly LINES
+lines in the frame, and at least four line periods of vertical blanking
+(the next SOF at least 5P after the frame's last SOL).
+
+Output line y of a frame starts exactly K clocks after the SOL of input line
+y+3 of the same frame: if that SOL is on the input port in cycle t, then
+``kout_sol`` is high in cycle t+K, and ``kout_valid`` is high in cycles t+K
+to t+K+W-1. ``kout_sof`` marks the first pixel of output line 0.
+
+.. math::
+
+   K = 43 + (HTAPS - 1)/2
+
+which is 47 at the chosen HTAPS of 9. The last three output lines (LINES-3
+to LINES-1) have no input line y+3, so the keyer issues them itself: output
+line LINES-3 starts P + K cycles after the SOL of the frame's last input
+line, and each of the other two one period P later. Output is the same in
+every setting: K does not depend on the unit enables, offsets or
+coefficients.
+
+Between output lines, ``kout_valid``, ``kout_sol``, ``kout_sof``,
+``kout_key`` and ``kout_shadow`` are all zero. The output is one pixel per
+clock, so the keyer sustains 1.0625 Gpixel/s, which covers UHD 120p active
+video (3840 x 2160 at a line period of 3935 clocks).
+
+Settings
+--------
+
+The active settings are copied from the staging registers at an SOF that
+finds an update pending (see the interface document). The copy takes place
+while the first pixel of the frame waits in the second input register, so
+every pixel of the frame uses the new settings, and all settings change at
+once. With the active ENABLE low, frames are counted but not processed and
+no output is produced. The first frame after an update that sets ENABLE is
+processed in full.
+
+Input rules
+-----------
+
+The keyer checks each rule while it is enabled. A broken rule sets a sticky
+bit in ``STATUS`` and has the effect below; the keyer never stops or needs
+a reset because of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - Bit
+     - Case
+     - Effect
+   * - LONG_LINE
+     - More than 3840 consecutive valid cycles from an SOL.
+     - Samples past 3840 are ignored (W is at most 3840).
+   * - BAD_WIDTH
+     - The frame's first line gives an odd W, or W below 64.
+     - The frame is dropped when its first line ends: no output until the
+       next SOF.
+   * - WIDTH_CHANGE
+     - A later line's count of valid cycles (as for the first line) differs
+       from W.
+     - None: the line is still taken as the W samples from its SOL.
+   * - SHORT_PERIOD
+     - An SOL (not an SOF) less than W + 32 cycles after the previous SOL
+       taken in the frame, or during the first line before W is known.
+     - The SOL is ignored: it starts no line.
+   * - EXTRA_LINE
+     - An SOL (not an SOF) after the frame has taken LINES lines, up to the
+       end of the frame's last output line.
+     - The SOL is ignored.
+   * - EARLY_SOF
+     - An SOF before the previous processed frame has ended, that is before
+       the last pixel of its output line LINES-1 has left, or while it still
+       waits for lines.
+     - The old frame is cut: ``kout_valid`` is low from cycle t+3, where t
+       is the cycle of the new SOF on the input port, and the rest of the
+       old frame is dropped. The new frame starts normally.
+   * - LINES_LOW
+     - LINES below 3 in the settings of a frame.
+     - The frame is dropped: no output until the next SOF.
+
+An SOL that is not an SOF while no frame is being taken (after a reset, or
+after a dropped frame) is ignored and sets no bit.
+
+When an early SOF also takes an update that clears ENABLE, the keyer's clock
+keeps running until the cut has reached the output, so ``kout_valid`` still
+falls in cycle t+3 (case 1 of the second review).
+
+Pipeline
+--------
+
+Every unit takes one sample a clock. Output line y is computed while input
+line y+3 arrives: the vertical filter looks two lines ahead and erode/dilate
+one more. The horizontal windows look ahead (HTAPS-1)/2 pixels in the
+horizontal filter, one in erode/dilate and 16 in the shadow generator, 21 in
+all at HTAPS = 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 14 48
+
+   * - Unit
+     - Stages
+     - Look-ahead
+     - Notes
+   * - Input registers
+     - 2
+     -
+     - Capture at the west edge, then hold the first pixel while the
+       settings are copied
+   * - Key generator
+     - 4
+     -
+     - Subtract and clamp, two-stage multiply, saturate
+   * - Horizontal filter
+     - 5
+     - (HTAPS-1)/2
+     - Two-stage carry-save multiplies, two-stage adder tree, round
+   * - Vertical filter
+     - 7
+     - 2 lines
+     - Memory read and capture, tap select, multiply, add, round
+   * - Erode/dilate
+     - 3
+     - 1 line, 1 pixel
+     - Column min/max, row min/max, select
+   * - Shadow generator
+     - 3
+     - 16 pixels
+     - Tap select with range mask, multiply, round
+   * - Output stage
+     - 2
+     -
+     - Round both keys to 10 bits, saturate at 1023, zero when not valid
+
+The stage counts add up to K: 2 + 4 + 5 + 7 + 3 + 3 + 2 = 26 register
+stages, plus the look-ahead of 4 + 1 + 16 pixels, gives 47 at HTAPS = 9.
+
+The line-memory controller owns the frame timing. It counts W and P, counts
+lines against LINES, and generates for each stage a line valid at that
+stage's fixed offset from the SOL, W cycles long and extended by the stage's
+look-ahead. During the extension the stage takes the edge sample again (the
+register before it holds its last value), which gives the right-hand
+border; the left-hand border comes from loading the whole tap window with
+the first sample. The three issued lines at the end of a frame get the same
+generated valids, with the line selects clamped to give the bottom border.
+
+A stage's data registers load only while its valid is set. The gated
+registers therefore also hold the multiplier operands still between lines,
+and no operand-isolation gates are needed. The valid, SOL and SOF flags of
+the pipeline are not behind the stage gates, because they must also load
+their zeros at the end of a line.
+
+Line memories
+-------------
+
+Each of the eight memories is a ``fakeram7_2048x39`` behind the wrapper
+``line_ram``. A word holds two 16-bit samples in bits 31:0, so a 3840-pixel
+line takes 1920 words. Bits 38:32 are written as zero and never read. A
+single-port memory serves one pixel a clock by reading one word on even
+cycles of the line and writing one word on odd cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - Group
+     - Memories
+     - Holds
+     - Access per pixel pair
+   * - Vertical filter
+     - V0 to V3
+     - Horizontally filtered lines y-1 to y-4
+     - All four read, the oldest also written
+   * - Erode/dilate
+     - E0, E1
+     - Vertically filtered lines
+     - Both read, the oldest also written
+   * - Shadow
+     - S0, S1
+     - Shaped-key lines y-1 and y-2
+     - The older line read, the oldest written 32 pixels late
+
+Each group rotates: the line that arrives is written over the oldest line,
+in place, after that word has been read. This saves four of every seven
+writes against shifting lines from memory to memory, and keeps each write
+bus a broadcast. The shadow group writes each shaped sample 32 pixels after
+it is produced, at the far end of the dx window, because a read of line y-2
+for a shadow at dx = -16 would otherwise find samples of line y already
+written over it. A memory that has nothing to do in a cycle has ``ce_in``
+low. Each read is captured in a register placed beside the memory's pins
+before it travels to the datapath.
+
+Clocks and gating
+-----------------
+
+``clk_pix`` clocks about 4,500 flops and the eight memories, ``clk_reg``
+about 600 flops. There is no divider and no clock mux. Every clock gate is
+an ASAP7 ICG behind the wrapper ``clock_gate``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Gate
+     - Covers
+     - Enable
+   * - Keyer gate
+     - Every pixel unit, the line-memory controller and the memories' clock
+       branch
+     - Active ENABLE, or pipeline busy (a registered flag that stays set
+       until every generated valid has cleared), or pixel reset
+   * - Stage gates
+     - The data registers of one pipeline stage
+     - That stage's generated valid, a flop output with no logic after it,
+       duplicated so that each copy drives a few gates
+   * - Load gates
+     - Staging registers (by write decode), active settings (by the update
+       strobe), status registers
+     - Their load condition, or the domain's reset
+
+The input registers, the SOF detector, the settings handshake, the status
+transfer and ``FRAMES`` sit above the keyer gate, so a disabled keyer still
+sees the SOF that enables it again. A unit's own enable never stops a gate:
+it selects the unit's pass-through inside the same stages.
+
+Every gate above resettable control state has a registered reset term in its
+enable, so a reset reaches flops behind a closed gate (case 2 of the second
+review). Control state is reset synchronously by the domain's synchronized
+reset; data registers have no reset. In ``test_mode`` the reset
+synchronizers are bypassed from the port, and in scan shift the gates'
+test enables follow ``scan_en``.
+
+The memories' clock pins are placed on the register tree about 40 to 80 ps
+ahead of the mean flop arrival, which helps both the 50 ps hold time at the
+memory inputs and the read path.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - Update request and acknowledge
+     - both ways
+     - Four-phase handshake over two-flop synchronizers
+   * - Staged settings bus
+     - reg to pix
+     - Held stable while the request is visible, copied on the synchronized
+       request at an SOF
+   * - Status request and acknowledge
+     - both ways
+     - Four-phase handshake over two-flop synchronizers
+   * - Status word (error bits, ``FRAMES``)
+     - pix to reg
+     - Held stable while its request is visible, copied on the synchronized
+       request
+   * - ``rst_pix_n``, ``rst_reg_n``
+     - port to domain
+     - Two-flop reset synchronizers
+
+Scan
+----
+
+Scan is mux-D with SDFH cells in eight chains: chains 0 to 6 on
+``clk_pix`` and chain 7 on ``clk_reg``, so no chain crosses a domain and no
+lock-up latch is needed. A chain never ends on a synchronizer's first
+stage. In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` and
+``test_mode`` are 1. The RTL carries the scan ports, with ``scan_out`` tied
+low until the flow stitches the chains.
+
+Floorplan
+---------
+
+The outline is square. The memories take 27,096 um2 (eight LEF outlines of
+20.33 um by 166.6 um), the standard cells about 7,500 um2 at synthesis and
+the taps about 230 um2, so 52% utilization gives a core of about 259 um by
+259 um. The exact size is set at RTL freeze from the scan-ready netlist.
+
+.. code-block:: text
+
+    north: clk_pix clk_reg rst_* reg_* scan_* test_mode
+   +-----------------------------------------------------------------+
+   | key gen, H filter | V filter | register port | erode | shadow    |
+   | logic band, about 90 um tall, data flowing west to east         |
+   |-----------------------------------------------------------------|
+   | V0 >ch< V1 | V2 >ch< V3 | E0 >ch< E1 | S0 >ch< S1                 |
+   | memory row on the south edge, pins facing 16 um channels        |
+   +-----------------------------------------------------------------+
+    vin_* on the west edge at the band's height, kout_* on the east edge
+
+The memories stand upright in one row against the south core edge, in
+facing pairs: the left memory of a pair is R180 and the right one MX, so both
+pin columns face a 16 um channel and the read-data pins lie at the top,
+nearest the band. Pairs stand back to back with a 4 um hard placement
+blockage between them. Any strip under 14 um between a memory and the core
+edge is blocked, since such rows get no taps. Each channel holds its
+memories' read capture registers, write-data registers and address
+counters.
+
+Signals route on M1 to M7. One third of the M7 tracks is reserved for the
+top level's video buses: in every 192 M7 tracks (12.288 um) the first 64
+carry a routing blockage over the whole die. The block's abstract leaves
+those reserved tracks free of M7 obstructions and obstructs the other 128,
+which hold the block's own wires and straps (case 3 of the second review).
+The power grid uses M1 and M2 rails, an M5 and M6 mesh, M7 straps only in
+the unreserved tracks, and an M8 and M9 mesh, with the supply pins on M9.
+Static drop must stay within 3% of 0.63 V (18.9 mV) on each rail at SS,
+with 3 mW counted for each memory.
+
+Budgets
+-------
+
+At SS with 5% OCV and 28 ps of setup uncertainty, a 941 ps stage leaves
+about 745 ps of logic and wire after 80 to 100 ps of clock-to-output and
+25 ps of setup, so synthesis aims at 740 ps. A memory read gives 218 ps plus
+10% (typical-only view) before its capture register. Video inputs leave
+about 440 ps to their first register, and keys out about 450 ps from their
+last register. The register port has 2 ns of its 4 ns period each way.
+
+Idle power (keyer disabled, input video at full-load timing) may be at most
+15% of full load, so in idle only the tree above the keyer gate, the input
+registers and SOF logic, the register domain, the synchronizers and leakage
+draw power. Partial load (UHD 60p, 47% of clocks valid) may be at most 60%
+of full load, so the stage gates follow the valids closely. SLVT cells may
+be at most 28% of all cells; they go only where a path needs them.
