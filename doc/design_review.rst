@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in
+writing it, each working concrete cases through it and recomputing its
+budgets. Each fault below came with a failing case. The plan was fixed as
+the table says, and the last column names the test or run that must show
+the fix. A second reading of the plan added the cases S1 to S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - W = 3840, HTAPS = 9. The look-ahead shifts owed at the end of a line
+       never happen once the upstream valid falls, so the line end and the
+       issued bottom lines are never produced, and a valid flop behind its
+       own gate keeps ``kout_valid`` high in blanking.
+     - The controller generates every stage's line valid, extended by the
+       stage's look-ahead, for the issued lines too. The pipeline flags sit
+       outside the stage gates.
+     - Bench runs ``workload`` and ``frames``: last 23 pixels of every line
+       and the three issued lines bit-exact at 32 cycles of blanking, with
+       ``kout_valid`` checked low in every blanking cycle.
+   * - R2
+     - high
+     - Keyer enabled with one unit switched off. A gate on the unit's own
+       enable stops its line memories and delays, so the key freezes or
+       comes one or two lines early.
+     - Gates follow CTRL.ENABLE only. A unit's enable selects its
+       pass-through inside the same stages.
+     - Bench run ``enables``: each unit enable off and on, with the same
+       ``latency_clocks`` in every run.
+   * - R3
+     - high
+     - Keyer disabled with video running, then enabled by an update. The
+       start-of-frame detector sits behind the stopped gate, so the update
+       never completes and every later settings write is dropped.
+     - Input registers, SOF detector, settings handshake and frame counter
+       sit above the keyer gate.
+     - Bench run ``enables`` (enable, disable, enable over three frames);
+       power run ``idle`` within 15%.
+   * - R4
+     - high
+     - With nothing gating ``clk_reg`` or the settings copy, at most 88% of
+       the flops can sit behind a gate, about 80% in practice.
+     - Load gates on the staging registers, the active settings and the
+       status registers.
+     - Gated-flop share from the final netlist, at least 90%.
+   * - R5
+     - high
+     - Y = 940, CLIP = 64, GAIN = 2.0 saturates the key to 0xFFFF. Rounding
+       to 10 bits gives 1024, which wraps to 0, so a fully keyed area comes
+       out transparent.
+     - Round half up, then saturate at 1023, in the specification, the model
+       and the RTL.
+     - Model self-test and bench run ``frames`` with shaped keys from 0xFFE0
+       to 0xFFFF.
+   * - R6
+     - medium
+     - LINES = 2 issues output line 0 one line early, and LINES = 1 measures
+       the line period across the vertical blanking.
+     - LINES from 3. The period is measured within the frame, the issued
+       lines are counted from the last input line, and a smaller LINES sets
+       LINES_LOW and drops the frame.
+     - Bench runs ``frames`` (LINES = 3 at exact latency) and
+       ``violations`` (LINES = 2).
+   * - R7
+     - medium
+     - A CLIP staged for the next frame is copied one clock after pixel
+       (0, 0) has entered the key generator, so that pixel uses the old
+       setting, and after an enable the first pixel is lost.
+     - A second input register holds the first pixel while the settings are
+       copied. K grows by one, to 47 at HTAPS = 9.
+     - Bench run ``frames``: a setting changed at every frame, first pixel
+       of each frame bit-exact.
+   * - R8
+     - medium
+     - The memory area was taken from Liberty. The LEF outline is larger,
+       and the taps count too, so a 257 um core gives 52.7%, not 52%.
+     - Outline from the LEF areas plus taps, recomputed from the scan-ready
+       netlist at RTL freeze.
+     - Floorplan check: utilization at the floorplan.
+   * - R9
+     - medium
+     - Leakage at SS is about 10 times that at TT for LVT, and SLVT leaks
+       6.4 times as much as LVT, so at the SLVT cap leakage alone takes most
+       of the idle allowance.
+     - Idle power budgeted at SS per threshold. SLVT only where a path
+       needs it. The memory clock branch sits behind the keyer gate.
+     - Power-ratio check at the three loads, at SS.
+   * - R10
+     - medium
+     - A stage sized to 780 ps misses by about 35 ps once clock-to-output,
+       setup and the derate on the whole path are counted. The port budgets
+       also left out uncertainty and setup.
+     - Stage budget 745 ps, synthesis aimed at 740 ps. Ports about 440 ps
+       in and 450 ps out.
+     - Placed timing at SS with scan, gates, OCV and uncertainty, within 5%
+       of the period.
+   * - S1
+     - high
+     - W = 3840, P = 3872. An early start of frame takes an update that
+       clears ENABLE while output line n-3 is still leaving. The keyer gate
+       stops the output stage with ``kout_valid`` high, and the mixer sees
+       valid pixels until the keyer is enabled again.
+     - An early SOF cuts the old frame (``kout_valid`` low three cycles
+       later), and the keyer gate stays open until a registered busy flag
+       shows that every generated valid has cleared.
+     - Bench run ``violations``: early SOF with a disabling update at full
+       width.
+   * - S2
+     - high
+     - At power-up the active ENABLE is 0 and ``kout_valid`` and the line
+       controller are in a random state. The synchronous reset never
+       reaches them, because the keyer gate is closed, so ``kout_valid``
+       stays high through the reset.
+     - Every gate above resettable control state has a registered reset
+       term in its enable, and the minimum reset length covers the
+       synchronizer and that term.
+     - Gate-level simulation from random and all-ones start states; bench
+       run ``resets``; four-state reset simulation.
+   * - S3
+     - medium
+     - The abstract obstructs the same M7 tracks that the top level has
+       reserved, so the top-level router cannot use them, and leaves the
+       block's own M7 tracks open, where top-level buses would short to the
+       block's wires.
+     - The abstract obstructs M7 tracks 64 to 191 of every group of 192 and
+       leaves tracks 0 to 63 free.
+     - Check of the delivered LEF against the reserved tracks.
+
+The readers also worked through these parts and found them sound: the
+three-line alignment of the filter and erode windows, read-before-write in
+the vertical and erode groups, the 32-pixel-late shadow write for dx = -16
+and +16, odd dx and dy = 2, four lines of vertical blanking, the four-phase
+settings handshake under a reset of either domain alone (given staged
+registers that are not reset and minimum reset lengths that cover the round
+trip), back-to-back register requests (given that a request is taken only
+while ``reg_ack`` is low), the filter word widths at full-scale
+coefficients, the switch between functional and shift mode, the memory row
+geometry, orientations, taps in the 16 um channels and pin counts (13 west,
+23 east, 63 north), the M7 reservation arithmetic, and the memory read,
+memory input setup and clock-gate enable paths.

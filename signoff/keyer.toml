@@ -1,0 +1,32 @@
+include = "signoff/keyer.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+# Functional mode first: the power workload and the crossings use it
+[[mode]]
+name = "func"
+sdc = ["constraints/keyer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/keyer_shift.sdc"]
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
