@@ -305,6 +305,13 @@ edge after it rises. While a domain is in reset, its clock must run.
        copies of the status bits and ``FRAMES`` are cleared. Staging
        registers keep their contents. The pixel domain is not disturbed.
 
+For ``rst_pix_n`` falling in cycle a, cycles a to a+2 still behave
+normally and the outputs are zero from cycle a+3. For ``rst_pix_n`` rising
+in cycle r, the input of cycle r+2 is the first one taken. For
+``rst_reg_n``, the register domain is in reset at a ``clk_reg`` edge if the
+port was low two edges before, a request is taken at the first edge out of
+reset, and an acknowledge already issued before the reset completes.
+
 The minimum lengths cover the synchronizer, the registered reset term that
 opens every clock gate while a reset is applied, and the round trip of the
 settings handshake across the other domain. Both resets may be applied

@@ -150,7 +150,21 @@ a reset because of it.
      - The frame is dropped: no output until the next SOF.
 
 An SOL that is not an SOF while no frame is being taken (after a reset, or
-after a dropped frame) is ignored and sets no bit.
+after a dropped frame) is ignored and sets no bit. A few orders follow from
+the rules and are stated here so that the model and the RTL agree:
+
+- An SOL that ends the first line's valid run gives W as the count up to
+  it, and is itself ignored with SHORT_PERIOD.
+- A later line's valid count ends at valid low or at any SOL, ignored ones
+  included, and is capped at 3840.
+- Once the frame has taken LINES lines, EXTRA_LINE takes precedence over
+  SHORT_PERIOD. The end of the frame's last output line is the cycle of its
+  last pixel; after it, an SOL sets no bit.
+- EARLY_SOF belongs to the old frame, so it is set even when the new SOF
+  also takes an update that disables the keyer. A dropped or disabled frame
+  is never cut.
+- ``FRAMES`` counts every SOF taken outside the pixel reset, whether its
+  frame is processed, dropped or cut.
 
 When an early SOF also takes an update that clears ENABLE, the keyer's clock
 keeps running until the cut has reached the output, so ``kout_valid`` still
