@@ -70,8 +70,9 @@ number of cycles between the last two SOLs taken in the frame.
 
 A legal input has a constant W and P within a frame, W even from 64 to
 3840, at least 32 cycles of horizontal blanking (P >= W + 32), exactly LINES
-lines in the frame, and at least four line periods of vertical blanking
-(the next SOF at least 5P after the frame's last SOL).
+lines in the frame, at most 65,534 cycles of line period, and at least
+four line periods of vertical blanking (the next SOF at least 5P after the
+frame's last SOL).
 
 Output line y of a frame starts exactly K clocks after the SOL of input line
 y+3 of the same frame: if that SOL is on the input port in cycle t, then
@@ -268,10 +269,12 @@ cycles of the line and writing one word on odd cycles.
 Each group rotates: the line that arrives is written over the oldest line,
 in place, after that word has been read. This saves four of every seven
 writes against shifting lines from memory to memory, and keeps each write
-bus a broadcast. The shadow group writes each shaped sample 32 pixels after
-it is produced, at the far end of the dx window, because a read of line y-2
-for a shadow at dx = -16 would otherwise find samples of line y already
-written over it. A memory that has nothing to do in a cycle has ``ce_in``
+bus a broadcast. The shadow group writes each word of shaped samples 28
+pixels after it is produced, just after the last read of that word (the one
+for dx = +16), because an earlier write would put samples of line y over
+line y-2 before every shadow offset has read them. A later write, at 32
+pixels, would run into the first reads of the next line at the minimum
+blanking of 32 cycles, and into the same cycle when P is odd. A memory that has nothing to do in a cycle has ``ce_in``
 low. Each read is captured in a register placed beside the memory's pins
 before it travels to the datapath.
 
