@@ -152,7 +152,7 @@ still high in the acknowledge cycle is not taken again, so the host can keep
 ``reg_ack``. At most one access completes every two ``clk_reg`` cycles.
 
 For example, a host that raises ``reg_req`` for a read of ``ID`` in cycle 0
-sees ``reg_ack`` high and ``reg_rdata`` = 0x4B09 in cycle 1 (HTAPS = 9). If
+sees ``reg_ack`` high and ``reg_rdata`` = 0x4B0D in cycle 1 (HTAPS = 13). If
 it presents a write of ``CLIP`` in cycle 2, the write is taken in cycle 2 and
 acknowledged in cycle 3.
 

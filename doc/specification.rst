@@ -83,7 +83,7 @@ to t+K+W-1. ``kout_sof`` marks the first pixel of output line 0.
 
    K = 43 + (HTAPS - 1)/2
 
-which is 47 at the chosen HTAPS of 9. The last three output lines (LINES-3
+which is 49 at the chosen HTAPS of 13. The last three output lines (LINES-3
 to LINES-1) have no input line y+3, so the keyer issues them itself: output
 line LINES-3 starts P + K cycles after the SOL of the frame's last input
 line, and each of the other two one period P later. Output is the same in
@@ -178,7 +178,7 @@ Every unit takes one sample a clock. Output line y is computed while input
 line y+3 arrives: the vertical filter looks two lines ahead and erode/dilate
 one more. The horizontal windows look ahead (HTAPS-1)/2 pixels in the
 horizontal filter, one in erode/dilate and 16 in the shadow generator, 21 in
-all at HTAPS = 9.
+all at HTAPS = 9, and 23 at HTAPS = 13.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,13 @@ all at HTAPS = 9.
      - Round both keys to 10 bits, saturate at 1023, zero when not valid
 
 The stage counts add up to K: 2 + 4 + 5 + 7 + 3 + 3 + 2 = 26 register
-stages, plus the look-ahead of 4 + 1 + 16 pixels, gives 47 at HTAPS = 9.
+stages, plus the look-ahead of 6 + 1 + 16 pixels, gives 49 at HTAPS = 13.
+
+HTAPS is 13. The first synthesis at HTAPS = 9 gave 28,870 cells (run r01
+in runs/), well short of the planned 50,000 placed cells, and a generic
+trial synthesis put the step from 9 to 13 taps at about 6,000 cells, so the
+largest allowed filter comes nearest the plan. K stays 15 clocks below the
+limit of 64.
 
 The line-memory controller owns the frame timing. It counts W and P, counts
 lines against LINES, and generates for each stage a line valid at that

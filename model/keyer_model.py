@@ -6,7 +6,7 @@ import os
 
 import numpy as np
 
-HTAPS = 9
+HTAPS = 13
 ID_CODE = 0x4B
 MAX_WIDTH = 3840
 MIN_BLANKING = 32

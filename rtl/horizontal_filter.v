@@ -5,7 +5,7 @@
 // the left edge. The window keeps shifting for (HTAPS-1)/2 cycles after the
 // key register has stopped, which replicates the right edge.
 module horizontal_filter #(
-    parameter HTAPS = 9
+    parameter HTAPS = 13
 ) (
     input  wire                clk,
     input  wire                scan_en,

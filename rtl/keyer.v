@@ -1,6 +1,6 @@
 // Keyer top level, pixel and register clock domains
 module keyer #(
-    parameter HTAPS = 9
+    parameter HTAPS = 13
 ) (
     // Clocks and resets
     input  wire        clk_pix,

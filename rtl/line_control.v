@@ -9,7 +9,7 @@
 // output flags are worked out when a line starts and copied to each region as
 // its window arrives.
 module line_control #(
-    parameter HTAPS = 9
+    parameter HTAPS = 13
 ) (
     input  wire                       clk,
     input  wire                       rst_n,

@@ -7,7 +7,7 @@
 // registers sit behind a gate on that valid, so from a start of line on the
 // port to the same line on kout the delay is exactly 43 + (HTAPS-1)/2 cycles.
 module pixel_pipeline #(
-    parameter HTAPS = 9
+    parameter HTAPS = 13
 ) (
     input  wire                clk_pix,
     input  wire                rst_n,

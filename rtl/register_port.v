@@ -5,7 +5,7 @@
 // the pixel domain. Error bits and FRAMES come back by a second four-phase
 // handshake and are merged into the sticky STATUS bits here.
 module register_port #(
-    parameter HTAPS = 9
+    parameter HTAPS = 13
 ) (
     input  wire                  clk_reg,
     input  wire                  reset_n,

@@ -6,7 +6,7 @@
 // their stages and latency. The shadow offset is stored as D = dx + 16,
 // clamped to 0..32.
 module unit_settings #(
-    parameter HTAPS = 9
+    parameter HTAPS = 13
 ) (
     input  wire                clk,
     input  wire                scan_en,

@@ -1,0 +1,27 @@
+# Faulty abstract: one M7 obstruction over the whole block, reserved tracks included
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+MACRO keyer
+  FOREIGN keyer 0 0 ;
+  CLASS BLOCK ;
+  SIZE 30 BY 20 ;
+  PIN vin_valid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 10.000 0.240 10.024 ;
+    END
+  END vin_valid
+  OBS
+    LAYER M7 ;
+     RECT  0.000 0 30.000 20 ;
+    LAYER M6 ;
+     RECT  0 0 30 20 ;
+  END
+END keyer
+END LIBRARY

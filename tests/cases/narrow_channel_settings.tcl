@@ -1,0 +1,3 @@
+# Bad input for the floorplan check: flow settings with channels narrower than the plan
+source flow/settings.tcl
+set channel_width 12.0
