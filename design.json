@@ -48,7 +48,9 @@
       "+test=enables",
       "+test=regport",
       "+test=resets",
-      "+test=violations"
+      "+test=violations",
+      "+test=datapath",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

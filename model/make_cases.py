@@ -15,6 +15,9 @@ HTAPS = km.HTAPS
 K = km.latency(HTAPS)
 IDLE_WORD = km.STIM_RST_PIX | km.STIM_RST_REG
 
+# Stimulus bit that the testbench drives onto test_mode
+STIM_TEST_MODE = 1 << 15
+
 # Margins around settings transfers and status reads
 UPDATE_AHEAD = 300
 QUIET_AFTER = 300
@@ -41,6 +44,8 @@ class Case:
         self.update_open = False
         self.allowed_unchecked = 0
         self.shaped_values = set()
+        self.test_mode = False
+        self.open_cycles = []
 
     # Video
 
@@ -131,6 +136,8 @@ class Case:
         stim = np.concatenate(self.parts)
         for bit, cycle, length in self.resets:
             stim[cycle:cycle + length] &= ~bit
+        if self.test_mode:
+            stim |= STIM_TEST_MODE
         return stim
 
     def build(self, directory, model):
@@ -166,6 +173,11 @@ class Case:
             first = int(np.nonzero(expected & km.EXP_UNCHECKED)[0][0])
             raise km.ModelError("%s: %d unchecked cycles, first at %d"
                                 % (self.name, unchecked, first))
+
+        # Cycles whose outputs the documents leave open, such as the first
+        # edges of a reset in test mode
+        for cycle in self.open_cycles:
+            expected[cycle] = km.EXP_UNCHECKED
 
         km.write_case(directory, self.name, stim, expected, operations, reads)
         checked = sum(1 for op, value in zip(operations, reads)
@@ -752,9 +764,242 @@ def resets_case(directory, model):
         case.reset_reg(sof + offset + 3)
         case.program_before(case.length, {}, ctrl)
         frame()
+
+    # SOF in the last cycle that a pixel reset still ignores, with an update
+    # written during the reset: neither the SOF nor the copy may happen there
+    start = case.length + 20
+    length = 400
+    case.reset_pix(start, length)
+    case.program(start + 60, {km.CLIP: int(random.randint(0, 400))}, ctrl)
+    case.idle(start + length + 1 - case.length)
+    frame()
+    taken = frame()
+    case.read(taken + QUIET_AFTER, km.FRAMES)
+    case.read(taken + QUIET_AFTER, km.CTRL)
+
     case.idle(100)
     case.read(case.length - 60, km.STATUS)
     case.allowed_unchecked = 8 * width * lines
+    return case.build(directory, model)
+
+
+def testmode_case(directory, model):
+    case = Case("testmode", 18)
+    case.test_mode = True
+    random = case.random
+    width, period, lines = 64, 96, 5
+    registers, ctrl = smooth_settings(lines, morph=1)
+    case.read(4, km.ID)
+    case.program(4, registers, ctrl)
+    case.idle(700)
+
+    def frame():
+        return case.frame(noise_picture(random, lines, width), period)
+
+    # The documents fix what a reset does in test mode, but not the edge on
+    # which the bypassed port acts. The outputs of the two cycles after a
+    # pixel reset port falls are therefore left open, and no video or
+    # register access comes near a reset edge.
+    def pixel_reset(cycle):
+        case.reset_pix(cycle)
+        case.open_cycles.extend([cycle + 1, cycle + 2])
+
+    # Frames through the bypassed synchronizers
+    frame()
+    sof = frame()
+
+    # Pixel reset in the middle of output line 1, while the input is in blanking
+    pixel_reset(sof + 4 * period + width + 10)
+    frame()
+    case.read(case.length - 2 * period, km.FRAMES)
+    case.program_before(case.length, {}, ctrl)
+    frame()
+
+    # A sticky error and a pending update, both cleared by a register reset
+    luma = noise_picture(random, lines, width)
+    sof = case.line(luma[0], width + 20, sof=True)
+    case.line(luma[1][:8], period - width - 20)
+    for row in range(1, lines):
+        case.line(luma[row], period)
+    case.idle(4 * period)
+    case.last_sof = sof
+    check = sof + QUIET_AFTER + 20
+    case.read(check, km.STATUS, intent=1 << km.SHORT_PERIOD)
+    case.program(check + 40, {km.CLIP: 700}, ctrl)
+    case.reset_reg(check + 200)
+    case.read(check + 300, km.STATUS, intent=0)
+    case.read(check + 300, km.CLIP, intent=700)
+    case.idle(check + 300 + UPDATE_AHEAD - case.length)
+    frame()
+
+    # Both resets together, then an update and a frame
+    quiet = case.length + 100
+    pixel_reset(quiet)
+    case.reset_reg(quiet + 5)
+    case.idle(quiet + 150 - case.length)
+    case.program_before(case.length + UPDATE_AHEAD + 300, {km.CLIP: 90}, ctrl)
+    case.idle(UPDATE_AHEAD + 300)
+    sof = frame()
+    case.read(sof + QUIET_AFTER, km.FRAMES)
+    case.read(sof + QUIET_AFTER, km.STATUS)
+
+    # Keep video and register accesses away from every reset edge
+    stim = case.stimulus()
+    for bit, cycle, length in case.resets:
+        for edge in (cycle, cycle + length):
+            if bit == km.STIM_RST_PIX and np.any(stim[edge - 3:edge + 4] & km.STIM_VALID):
+                raise ValueError("testmode: video within 3 cycles of the "
+                                 "pixel reset edge at %d" % edge)
+            if bit == km.STIM_RST_REG and any(abs(operation["cycle"] - edge) < 40
+                                              for operation in case.operations):
+                raise ValueError("testmode: register access within 40 cycles "
+                                 "of the register reset edge at %d" % edge)
+    return case.build(directory, model)
+
+
+def output_code(value):
+    return np.minimum(1023, (value + 32) >> 6)
+
+
+def tie_row(random, width, clip, gain, hcoef, vsum, level, kinds):
+    """Luma of one line, repeated down the frame, with every other pixel on a
+    rounding tie whose step of one reaches the 10-bit port.
+
+    The two newest keys of each such window are the free choice.
+    """
+    keys = km.key_generator(np.arange(1024), clip, gain)
+    luma = random.randint(0, 1024, width)
+    centre = (HTAPS - 1) // 2
+    found = dict((kind, 0) for kind in kinds)
+    fine = np.arange(1024)
+
+    def vertical(h):
+        return np.minimum(65535, (vsum * h + 2048) >> 12)
+
+    for x in range(centre + 1, width - centre, 2):
+        fixed = 2048
+        for i in range(HTAPS - 2):
+            fixed += hcoef[i] * int(keys[luma[x + i - centre]])
+        coarse = random.choice(1024, 512, replace=False)
+        total = (fixed + hcoef[HTAPS - 2] * keys[coarse][:, None]
+                 + hcoef[HTAPS - 1] * keys[fine][None, :])
+        h = np.minimum(65535, total >> 12)
+        v = vertical(h)
+        vertical_total = vsum * h + 2048
+        shadow_total = level * v + 128
+        shadow = shadow_total >> 8
+
+        kind = kinds[(x // 2) % len(kinds)]
+        if kind == "h_low":
+            hit = ((total & 4095) == 0) & (total >> 12 <= 65535) \
+                & (output_code(vertical(h - 1)) != output_code(v))
+        elif kind == "h_high":
+            hit = ((total & 4095) >= 4094) & (total >> 12 < 65535) \
+                & (output_code(vertical(h + 1)) != output_code(v))
+        elif kind == "v_low":
+            hit = ((vertical_total & 4095) == 0) & (v < 65535) \
+                & (output_code(v - 1) != output_code(v))
+        elif kind == "v_high":
+            # An exact tie here needs one h in 2^18 for a given sum, so the
+            # highest remainder within 64 of the step is taken instead
+            hit = ((vertical_total & 4095) >= 4032) & (v < 65535) \
+                & (output_code(v + 1) != output_code(v))
+            if hit.any():
+                hit &= (vertical_total & 4095) == (vertical_total & 4095)[hit].max()
+        elif kind == "shadow_low":
+            hit = ((shadow_total & 255) == 0) \
+                & (output_code(shadow - 1) != output_code(shadow))
+        else:
+            hit = ((shadow_total & 255) == 255) \
+                & (output_code(shadow + 1) != output_code(shadow))
+        rows, columns = np.nonzero(hit)
+        if len(rows) == 0:
+            continue
+        pick = random.randint(len(rows))
+        luma[x + centre - 1] = coarse[rows[pick]]
+        luma[x + centre] = fine[columns[pick]]
+        found[kind] += 1
+    return luma, found
+
+
+def datapath_case(directory, model):
+    case = Case("datapath", 17)
+    random = case.random
+    width, period, lines = 128, 160, 4
+
+    case.idle(700)
+    kinds = ["h_low", "h_high", "v_low", "v_high", "shadow_low", "shadow_high"]
+    ties = dict((kind, 0) for kind in kinds)
+
+    for index in range(48):
+        registers = {km.LINES: lines,
+                     km.SHADOW_X: signed6(int(random.randint(-16, 17))),
+                     km.SHADOW_Y: int(random.randint(0, 3)),
+                     km.SHADOW_LEVEL: int(random.randint(1, 256))}
+        ctrl = km.CTRL_ENABLE | km.CTRL_FILTER | km.CTRL_SHADOW
+
+        if index % 2 == 0:
+            # Full-range coefficients and keys, summing from below 1.0 to 13
+            scale = [0.2, 1.0, 1.0, 2.0, 4.0, 13.0][(index // 2) % 6]
+            hcoef = random.randint(0, 4096, HTAPS)
+            if scale < 13.0:
+                hcoef = hcoef * (4096 * scale) / max(1, hcoef.sum())
+                hcoef = hcoef + random.randint(-40, 41, HTAPS)
+            hcoef = np.clip(hcoef, 0, 4095).astype(np.int64)
+            vcoef = random.randint(0, 4096, 5)
+            if index % 4 == 0:
+                vcoef = np.clip(vcoef * 4096 // max(1, vcoef.sum())
+                                + random.randint(-30, 31, 5), 0, 4095)
+            registers[km.CLIP] = int(random.randint(0, 200))
+            registers[km.GAIN] = int(random.choice([random.randint(0x40, 0x200),
+                                                    random.randint(0x200, 0x10000)]))
+            ctrl |= int(random.randint(4)) << km.CTRL_MORPH_SHIFT
+            luma = random.randint(0, 1024, (lines, width))
+            luma[:, random.randint(width):] = random.randint(900, 1024)
+        else:
+            # Rounding ties in h, v and the shadow, seen at the port
+            hcoef = random.randint(0, 4096, HTAPS)
+            hcoef = hcoef * int(random.randint(2048, 12288)) // max(1, hcoef.sum())
+            hcoef[HTAPS - 1] |= 1
+            hcoef = np.clip(hcoef, 0, 4095).astype(np.int64)
+
+            # A v tie needs the vertical sum at 2048 x odd for a step down,
+            # and odd for a step up, and a shadow step up needs an odd level
+            focus = (index // 2) % 3
+            target = [int(random.randint(2048, 16384)),
+                      2048 * int(random.choice([1, 3, 5, 7])),
+                      int(random.randint(1024, 8192)) | 1][focus]
+            vcoef = random.randint(0, 4096, 5)
+            vcoef = np.clip(vcoef * target // max(1, vcoef.sum()), 0, 4095)
+            vcoef[2] = 0
+            vcoef[2] = min(4095, max(0, target - int(vcoef.sum())))
+            vcoef = vcoef.astype(np.int64)
+            if focus == 2:
+                registers[km.SHADOW_LEVEL] |= 1
+            registers[km.CLIP] = int(random.randint(0, 64))
+            registers[km.GAIN] = int(random.randint(0x20, 0x180))
+            ctrl |= int(random.choice([0, 3])) << km.CTRL_MORPH_SHIFT
+            row, found = tie_row(random, width, registers[km.CLIP],
+                                 registers[km.GAIN], [int(c) for c in hcoef],
+                                 int(vcoef.sum()), registers[km.SHADOW_LEVEL],
+                                 [["h_low", "h_high"], ["v_low", "shadow_low"],
+                                  ["v_high", "shadow_high"]][focus])
+            for kind, count in found.items():
+                ties[kind] += count
+            luma = np.tile(row, (lines, 1))
+
+        for i in range(HTAPS):
+            registers[km.HCOEF + i] = int(hcoef[i])
+        for j in range(5):
+            registers[km.VCOEF + j] = int(vcoef[j])
+        case.program_before(case.length, registers, ctrl)
+        case.frame(luma, period)
+
+    case.idle(100)
+    case.read(case.length - 60, km.STATUS)
+    print("datapath   ties: %s" % ", ".join("%s %d" % item for item in ties.items()))
+    if min(ties.values()) < 20:
+        raise ValueError("datapath: too few rounding ties of some kind: %s" % ties)
     return case.build(directory, model)
 
 
@@ -780,6 +1025,8 @@ def main():
         "regport": lambda: regport_case(arguments.out, model),
         "resets": lambda: resets_case(arguments.out, model),
         "violations": lambda: violations_case(arguments.out, model),
+        "datapath": lambda: datapath_case(arguments.out, model),
+        "testmode": lambda: testmode_case(arguments.out, model),
     }
     for name, builder in builders.items():
         if arguments.only and name not in arguments.only:
