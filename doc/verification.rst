@@ -1,0 +1,145 @@
+Verification
+============
+
+The keyer is checked against a reference model at its ports, cycle by
+cycle. ``model/keyer_model.py`` computes every output pixel from the integer
+formulas of the specification and models the video ports cycle by cycle:
+the frame timing, the issued lines, the input rules, updates at a start of
+frame and both resets. ``model/make_cases.py`` writes each test case into
+``tests/cases/`` as three hex files (stimulus and expected output for every
+``clk_pix`` cycle, and the register operations), and ``tb/keyer_tb.sv``
+replays them on the RTL or a netlist. The testbench was written from the
+specification, apart from the RTL.
+
+The testbench compares all 23 output bits in every cycle, valid or not, and
+checks the port rules on its own: ``reg_ack`` one cycle long and only after
+a request, ``reg_rdata`` zero without ``reg_ack``, no acknowledge in a
+register reset, ``kout_sol`` and ``kout_sof`` only with ``kout_valid``, keys
+zero while ``kout_valid`` is low, and ``kout_valid`` low in a pixel reset.
+It prints ``FIGURE latency_clocks`` in every run with output (every line of
+the run must give the same value) and ``FIGURE pixels_per_clock`` in the
+workload run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - Content
+     - Review cases
+   * - workload
+     - Full load: UHD 120p line timing (W = 3840, P = 3935), LINES = 9,
+       filter, erode and shadow on. Six-line power window.
+     - R1, R10 (throughput)
+   * - partial
+     - UHD 60p line timing (P = 8170, 47% of clocks valid), same settings.
+     - power ratio
+   * - idle
+     - Keyer disabled while the full-load video keeps arriving.
+     - R3, R9
+   * - frames
+     - 22 small frames with settings changed at every frame, every unit
+       enable on and off, erode, dilate and off, LINES = 3, 32 cycles of
+       horizontal and 4 lines of vertical blanking, shaped keys from 0xFFE0
+       to 0xFFFF.
+     - R1, R5, R6, R7
+   * - shadow
+     - dx from -16 to +16 with dy from 0 to 2, and clamped offsets.
+     - shadow window
+   * - enables
+     - Enable, disable and enable again over three frames with video
+       running; each unit enable off and on.
+     - R2, R3
+   * - regport
+     - Back-to-back requests, settings writes while an update is pending,
+       W1C against new events, ID and unmapped addresses.
+     - register port
+   * - resets
+     - Each reset alone in mid-traffic and across a settings transfer, both
+       together, at their minimum lengths; an access in the first cycle
+       after each reset; an SOF one cycle before the first cycle taken.
+     - S2
+   * - violations
+     - Every input rule, including an early SOF whose update disables the
+       keyer at full width.
+     - R6, S1
+   * - datapath
+     - Full-range coefficients and gains, coefficient sums up to 13, and
+       exact rounding ties at h, v, the shadow and the 10-bit outputs.
+     - rounding
+   * - testmode
+     - ``test_mode`` = 1 with ``scan_en`` = 0: frames and resets through the
+       bypassed reset synchronizers.
+     - reset bypass
+
+Coverage and mutants
+--------------------
+
+Figures from ``signoff run signoff/keyer.toml --only coverage,mutants`` at
+commit 3ca6178: lines 100% (550 of 550), branches 99.5% (207 of 208),
+mutants 30 of 30 over all modules and 17 of 20 in control logic.
+
+The uncovered branch is the saturation of the line-period counter
+(``since`` in ``line_control``), which needs more than 65,535 cycles
+without a start of line. Three control mutants survive. We worked each one
+through by hand and found no input that shows it at a port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - ``port_load`` stuck at 1 (``line_control``)
+     - The output key registers hold a non-zero value only in a cycle in
+       which ``port_load`` is already 1, and each such cycle is followed by
+       one that loads zero, an early SOF included. Loading in every cycle
+       gives the same values. The extra busy term only keeps the keyer
+       clock running, which changes power, not function.
+   * - ``!stage_valid[VERTICAL_OUT-3]`` stuck at 1 (``erode_read``)
+     - The select copy then loads through the whole window instead of its
+       first cycle. Its source changes only when a line is taken or issued,
+       at least W + 32 cycles after the previous one, or at an SOF, which
+       clears every stage valid on the same edge.
+   * - ``hold_sof`` loses its reset
+     - It can only be 1 in one cycle while the reset is still applied.
+       Every user of ``hold_sof`` checks the reset first, except the unit
+       settings copy, which reloads the same active settings at the next
+       processed SOF.
+
+Own checks
+----------
+
+The scripts in ``scripts/`` cover the targets that ``signoff`` does not
+measure. Each writes ``build/checks/NAME.rpt`` ending in PASS or FAIL, and
+each has a ``make check-NAME-fails`` target that runs it on a bad input from
+``tests/cases/`` and must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - What it measures
+   * - check-power
+     - Standard-cell power at SS from the netlist, with extracted parasitics
+       where a SPEF exists, and gate-level activity of the workload,
+       partial and idle runs over their six-line windows. Idle at most 15%
+       and partial at most 60% of full load.
+   * - check-gated
+     - Share of flops whose clock passes an ICG, per clock and in all; at
+       least 90%.
+   * - check-slvt
+     - Share of SLVT cells, fill, taps and decaps aside; at most 28%.
+   * - check-utilization
+     - Utilization of the routed database and the M7 reservation: no
+       signal wire, via or pin on tracks 0 to 63 of any group of 192.
+   * - check-reset
+     - Four-state Icarus simulation from an all-X start: no control output
+       is unknown after both resets at their minimum lengths.
+   * - check-scan
+     - Shift simulation through each of the eight chains of the stitched
+       netlist.
