@@ -1,0 +1,109 @@
+# Keyer build: ORFS synthesis, then the flow/*.tcl stages through placement
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_DIR ?= build/flow
+RTL ?= $(sort $(wildcard rtl/*.v))
+THREADS := 8
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/keyer/base
+STAGE_FILES := flow/setup.tcl flow/settings.tcl constraints/keyer_flow.sdc
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set)
+endif
+
+.PHONY: synth floorplan pdn place ci-flow check-placed test-checks signoff-early FORCE
+
+synth: $(FLOW_DIR)/1_synth.odb
+floorplan: $(FLOW_DIR)/2_1_floorplan.odb
+pdn: $(FLOW_DIR)/2_2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb check-placed
+
+# Synthesis settings
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+settings_synth := $(DONT_USE)
+
+# Content stamps
+# A stage reruns when the hash of its inputs or settings changes, never for
+# a date alone.
+$(FLOW_DIR)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(settings_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(FLOW_DIR)/synth.hash: $(RTL) flow/config.mk constraints/keyer_flow.sdc
+$(FLOW_DIR)/floorplan.hash: flow/floorplan.tcl $(STAGE_FILES) $(FLOW_DIR)/1_synth.odb
+$(FLOW_DIR)/pdn.hash: flow/pdn.tcl $(STAGE_FILES) $(FLOW_DIR)/2_1_floorplan.odb
+$(FLOW_DIR)/scan.hash: flow/scan.tcl $(STAGE_FILES) $(FLOW_DIR)/2_2_pdn.odb
+$(FLOW_DIR)/global_place.hash: flow/global_place.tcl $(STAGE_FILES) $(FLOW_DIR)/2_3_scan.odb
+$(FLOW_DIR)/detail_place.hash: flow/detail_place.tcl $(STAGE_FILES) $(FLOW_DIR)/3_1_global_place.odb
+
+# Synthesis
+$(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/synth.hash
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR))/orfs \
+	    VERILOG_FILES="$(abspath $(RTL))" NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" clean_synth synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# Own stages
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.hash
+	FLOW_DIR=$(FLOW_DIR) SYNTH_ODB=$(FLOW_DIR)/1_synth.odb $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/2_1_floorplan.log
+
+$(FLOW_DIR)/2_2_pdn.odb: $(FLOW_DIR)/pdn.hash
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/2_2_pdn.log
+
+$(FLOW_DIR)/2_3_scan.odb: $(FLOW_DIR)/scan.hash
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_DIR)/2_3_scan.log
+
+$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/global_place.hash
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/3_1_global_place.log
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/detail_place.hash
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(FLOW_DIR)/3_place.log
+
+# Checks
+# Shift mode is held to matching constraints only: OpenSTA passes no clock
+# through a clock gate whose SE is held at 1, so its endpoints look open.
+define check_flow
+FLOW_DIR=$(FLOW_DIR) CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_ENDPOINTS=$(3) $(OPENROAD) scripts/check_flow.tcl
+endef
+
+define check_floorplan
+CHECK_SETTINGS=$(2) CHECK_DB=$(1) CHECK_START=$(3) $(OPENROAD) scripts/check_floorplan.tcl
+endef
+
+ci-flow: $(FLOW_DIR)/3_1_global_place.odb
+	$(call check_flow,$<,constraints/keyer_func.sdc,1) 2>&1 | tee $(FLOW_DIR)/check_func.log
+	$(call check_flow,$<,constraints/keyer_shift.sdc,0) 2>&1 | tee $(FLOW_DIR)/check_shift.log
+	$(call check_flow,$<,constraints/keyer_flow.sdc,0) 2>&1 | tee $(FLOW_DIR)/check_flow.log
+	$(call check_floorplan,$<,flow/settings.tcl,1) 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
+
+check-placed: $(FLOW_DIR)/3_place.odb
+	$(call check_flow,$<,constraints/keyer_func.sdc,1) 2>&1 | tee $(FLOW_DIR)/check_placed_func.log
+	$(call check_floorplan,$<,flow/settings.tcl,0) 2>&1 | tee $(FLOW_DIR)/check_placed_floorplan.log
+
+# Each check must fail on its bad inputs in tests/cases.
+define expect_failure
+@if $(1) > $(FLOW_DIR)/tests/$(2).log 2>&1; then echo "$(2): check passed a bad input"; exit 1; fi
+@grep -q '$(3)' $(FLOW_DIR)/tests/$(2).log || { echo "$(2): failed without '$(3)'"; exit 1; }
+@echo "$(2): failed as expected"
+endef
+
+test-checks: $(FLOW_DIR)/3_1_global_place.odb
+	@mkdir -p $(FLOW_DIR)/tests
+	$(call expect_failure,$(call check_flow,$<,tests/cases/unmatched_constraint.sdc,1),unmatched_constraint,not found)
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) tests/cases/open_supply.tcl > $(FLOW_DIR)/tests/open_supply_build.log 2>&1
+	$(call expect_failure,$(call check_flow,$(FLOW_DIR)/tests/open_supply.odb,constraints/keyer_func.sdc,1),open_supply,is not on a POWER net)
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) tests/cases/broken_floorplan.tcl > $(FLOW_DIR)/tests/broken_floorplan_build.log 2>&1
+	$(call expect_failure,$(call check_floorplan,$(FLOW_DIR)/tests/broken_floorplan.odb,flow/settings.tcl,1),broken_floorplan,FLOORPLAN CHECK FAIL)
+	$(call expect_failure,$(call check_floorplan,$<,tests/cases/narrow_channel_settings.tcl,1),narrow_channel_settings,setting channel_width)
+
+signoff-early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/keyer.toml -j $(THREADS) --early $< --out build/signoff-early
+
+FORCE:
