@@ -1,0 +1,113 @@
+# Own sign-off checks, included by the root Makefile
+
+CHECKS_DIR := build/checks
+CHECKS_RTL := $(sort $(wildcard rtl/*.v))
+CHECKS_OPENROAD := openroad -no_init -exit -threads 2
+CHECKS_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECKS_FLOW_DIR := $(if $(FLOW_DIR),$(FLOW_DIR),build/flow)
+CHECK_NETLIST ?=
+CHECK_DB ?= $(CHECKS_FLOW_DIR)/6_final.odb
+SCAN_CUT_CHAIN ?= 3
+
+.PHONY: own-checks check-power check-gated check-slvt check-utilization check-reset check-scan
+.PHONY: own-checks-fail check-power-fails check-gated-fails check-slvt-fails check-utilization-fails
+.PHONY: check-reset-fails check-scan-fails
+
+own-checks: check-power check-gated check-slvt check-utilization check-reset check-scan
+
+# Each report ends in PASS or FAIL, and a report that is missing or cut short fails.
+define checks_verdict
+@test "$$(tail -n 1 $(1) 2>/dev/null)" = PASS || { echo "$(1): no PASS"; exit 1; }
+endef
+
+# Power ratios at SS, from the bench's three power runs on the netlist
+check-power:
+	@mkdir -p $(CHECKS_DIR)
+	FLOW_DIR=$(CHECKS_FLOW_DIR) CHECK_NETLIST=$(CHECK_NETLIST) scripts/check_power.sh
+	$(call checks_verdict,$(CHECKS_DIR)/power.rpt)
+
+# Gated-flop share and SLVT share of the netlist
+check-gated:
+	@mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/gated_flops.rpt
+	FLOW_DIR=$(CHECKS_FLOW_DIR) CHECK_NETLIST=$(CHECK_NETLIST) $(CHECKS_OPENROAD) scripts/check_gated_flops.tcl \
+	    > $(CHECKS_DIR)/gated_flops.log 2>&1; cat $(CHECKS_DIR)/gated_flops.rpt
+	$(call checks_verdict,$(CHECKS_DIR)/gated_flops.rpt)
+
+check-slvt:
+	@mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/slvt_share.rpt
+	FLOW_DIR=$(CHECKS_FLOW_DIR) CHECK_NETLIST=$(CHECK_NETLIST) $(CHECKS_OPENROAD) scripts/check_slvt_share.tcl \
+	    > $(CHECKS_DIR)/slvt_share.log 2>&1; cat $(CHECKS_DIR)/slvt_share.rpt
+	$(call checks_verdict,$(CHECKS_DIR)/slvt_share.rpt)
+
+# Utilization and the M7 reservation on the routed database
+check-utilization:
+	@mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/utilization.rpt
+	CHECK_DB=$(CHECK_DB) $(CHECKS_OPENROAD) scripts/check_utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; \
+	    cat $(CHECKS_DIR)/utilization.rpt
+	$(call checks_verdict,$(CHECKS_DIR)/utilization.rpt)
+
+# Four-state reset simulation of the RTL
+# $(1) is the RTL and $(2) the name of the run.
+define checks_reset_sim
+@mkdir -p $(CHECKS_DIR)/$(2)
+rm -f $(CHECKS_DIR)/$(2).rpt
+tclsh scripts/cell_models.tcl $(CHECKS_DIR)/$(2)/cells.v $(1)
+scripts/fakeram_model.sh $(CHECKS_DIR)/$(2)/fakeram7_2048x39.v
+iverilog -g2012 -o $(CHECKS_DIR)/$(2)/reset.vvp -s reset_check_tb scripts/reset_check_tb.v $(1) \
+    $(CHECKS_DIR)/$(2)/cells.v $(CHECKS_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECKS_DIR)/$(2)/fakeram7_2048x39.v \
+    > $(CHECKS_DIR)/$(2)/compile.log 2>&1 || { cat $(CHECKS_DIR)/$(2)/compile.log; exit 1; }
+vvp -n $(CHECKS_DIR)/$(2)/reset.vvp +report=$(CHECKS_DIR)/$(2).rpt > $(CHECKS_DIR)/$(2)/sim.log 2>&1; \
+    cat $(CHECKS_DIR)/$(2).rpt
+endef
+
+check-reset:
+	$(call checks_reset_sim,$(CHECKS_RTL),reset)
+	$(call checks_verdict,$(CHECKS_DIR)/reset.rpt)
+
+# Scan shift simulation through every chain
+check-scan:
+	FLOW_DIR=$(CHECKS_FLOW_DIR) CHECK_NETLIST=$(CHECK_NETLIST) scripts/check_scan.sh
+	$(call checks_verdict,$(CHECKS_DIR)/scan_shift.rpt)
+
+# Bad inputs
+# Each check must fail on its bad input, for the reason named.
+define checks_expect_failure
+@if $(1) > $(CHECKS_DIR)/$(2).log 2>&1; then echo "$(2): the check passed a bad input"; exit 1; fi
+@grep -q '$(3)' $(CHECKS_DIR)/$(2).log || { echo "$(2): failed, but not with '$(3)'"; cat $(CHECKS_DIR)/$(2).log; exit 1; }
+@echo "$(2): failed as expected"
+endef
+
+own-checks-fail: check-power-fails check-gated-fails check-slvt-fails check-utilization-fails check-reset-fails check-scan-fails
+
+check-power-fails:
+	@mkdir -p $(CHECKS_DIR)
+	$(call checks_expect_failure,tclsh scripts/check_power.tcl $(CHECKS_DIR)/power_fails.rpt - tests/cases/power_busy_idle.fig,power_fails,idle is 36.2% of full load)
+
+check-gated-fails:
+	@mkdir -p $(CHECKS_DIR)
+	$(call checks_expect_failure,CHECK_REPORT=$(CHECKS_DIR)/gated_fails.rpt CHECK_NETLIST=tests/cases/ungated_slvt_netlist.v \
+	    $(CHECKS_OPENROAD) scripts/check_gated_flops.tcl,gated_fails,20.0% of flops gated)
+
+check-slvt-fails:
+	@mkdir -p $(CHECKS_DIR)
+	$(call checks_expect_failure,CHECK_REPORT=$(CHECKS_DIR)/slvt_fails.rpt CHECK_NETLIST=tests/cases/ungated_slvt_netlist.v \
+	    $(CHECKS_OPENROAD) scripts/check_slvt_share.tcl,slvt_fails,46.7% of cells are SLVT)
+
+check-utilization-fails:
+	@mkdir -p $(CHECKS_DIR)
+	CASE_DB=$(CHECK_DB) CASE_OUTPUT=$(CHECKS_DIR)/m7_reserved_wire.odb $(CHECKS_OPENROAD) tests/cases/m7_reserved_wire.tcl \
+	    > $(CHECKS_DIR)/m7_reserved_wire_build.log 2>&1
+	$(call checks_expect_failure,CHECK_REPORT=$(CHECKS_DIR)/utilization_fails.rpt CHECK_DB=$(CHECKS_DIR)/m7_reserved_wire.odb \
+	    $(CHECKS_OPENROAD) scripts/check_utilization.tcl,utilization_fails,in a band: via of vin_valid)
+
+check-reset-fails:
+	$(call checks_reset_sim,$(filter-out rtl/reset_sync.v,$(CHECKS_RTL)) tests/cases/reset_sync_stuck.v,reset_fails)
+	@test "$$(tail -n 1 $(CHECKS_DIR)/reset_fails.rpt)" = FAIL || { echo "reset_fails: the check passed a bad input"; exit 1; }
+	@grep -q 'unknown control output' $(CHECKS_DIR)/reset_fails.rpt || { echo "reset_fails: failed for another reason"; exit 1; }
+	@echo "reset_fails: failed as expected"
+
+check-scan-fails:
+	$(call checks_expect_failure,FLOW_DIR=$(CHECKS_FLOW_DIR) CHECK_NETLIST=$(CHECK_NETLIST) scripts/check_scan.sh --cut $(SCAN_CUT_CHAIN),scan_fails,failure: 1 chains broken)
