@@ -15,7 +15,7 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set)
 endif
 
-.PHONY: synth floorplan pdn place ci-flow check-placed test-checks signoff-early FORCE
+.PHONY: synth floorplan pdn place ci ci-flow check-placed test-checks signoff signoff-early FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
@@ -103,7 +103,23 @@ test-checks: $(FLOW_DIR)/3_1_global_place.odb
 	$(call expect_failure,$(call check_floorplan,$(FLOW_DIR)/tests/broken_floorplan.odb,flow/settings.tcl,1),broken_floorplan,FLOORPLAN CHECK FAIL)
 	$(call expect_failure,$(call check_floorplan,$<,tests/cases/narrow_channel_settings.tcl,1),narrow_channel_settings,setting channel_width)
 
+# Continuous integration: function checks, the flow through global placement
+# with its checks, and the early sign-off run on the placed database.
+ci:
+	signoff run signoff/keyer.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) ci-flow test-checks
+	signoff run signoff/keyer.toml -j $(THREADS) --early $(FLOW_DIR)/3_1_global_place.odb --out build/signoff-ci-early
+
+# Whole sign-off: every stage to GDS and the views, the sign-off command,
+# then the project's own checks. Every part runs even when an earlier one
+# fails, and the target fails if any did.
+signoff: views
+	status=0; 	signoff run signoff/keyer.toml -j $(THREADS) || status=1; 	$(MAKE) own-checks || status=1; 	exit $$status
+
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/keyer.toml -j $(THREADS) --early $< --out build/signoff-early
 
 FORCE:
+
+include flow/backend.mk
+include scripts/checks.mk

@@ -24,3 +24,13 @@ Runs
      -
      - 30,700 (26,780 memories)
      - r01_first_synthesis.rst
+   * - r02
+     - 76a1d9d
+     - detailed placement, HTAPS = 13
+     - +155.7 (SS, ideal clocks)
+     - 0
+     - -14.9 (FF, ideal clocks)
+     - not routed
+     - not routed
+     - 32,008 (4,912 cells)
+     - r02_placement.rst
