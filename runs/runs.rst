@@ -34,3 +34,13 @@ Runs
      - not routed
      - 32,008 (4,912 cells)
      - r02_placement.rst
+   * - r03
+     - 76a1d9d
+     - clock tree (power check only)
+     - +81.6 (SS, flow SDC)
+     - 0
+     - +10.0 (FF)
+     - not routed
+     - not routed
+     - 32,666
+     - r03_power_at_cts.rst
