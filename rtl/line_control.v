@@ -7,12 +7,17 @@
 // position a cycle, so stage_valid[n] is high while the register n cycles after
 // the input port holds a pixel of that line. Line selects, memory masks and
 // output flags are worked out when a line starts and copied to each region as
-// its window arrives.
+// its window arrives. Only the frame state and the since counter run on the
+// keyer clock, since they time the issued lines through blanking. The rest runs
+// on the line clock, and registers that hold for most of a line have load gates.
 module line_control #(
     parameter HTAPS = 13
 ) (
     input  wire                       clk,
+    input  wire                       line_clk,
     input  wire                       rst_n,
+    input  wire                       reset_seen,
+    input  wire                       scan_en,
     input  wire                       pixel_valid,
     input  wire                       pixel_sol,
     input  wire                       pixel_sof,
@@ -21,6 +26,7 @@ module line_control #(
     input  wire [1:0]                 set_shadow_y,
     input  wire [5:0]                 shadow_offset,
     output wire                       front_next,
+    output wire                       line_next,
     output reg  [54+(HTAPS-1)/2:3]    stage_valid,
     output reg                        key_window,
     output reg                        erode_window,
@@ -101,6 +107,7 @@ module line_control #(
     reg        run_active;
     reg        run_checked;
     reg        output_last;
+    reg        issue_due;
 
     // Decisions on the pixel in the second input register
     wire frame_active = (state != IDLE);
@@ -109,7 +116,8 @@ module line_control #(
     wire frame_start  = pixel_sof & set_enable & lines_ok;
     wire long_period  = ({4'd0, since} >= {8'd0, width} + 20'd32);
     wire take_line    = line_sol & (state == TAKE) & long_period;
-    wire issue_line   = ~pixel_sof & (state == ISSUE) & (since == period);
+    wire issue_soon   = (state == ISSUE) & (since + 16'd1 == period);
+    wire issue_line   = ~pixel_sof & (state == ISSUE) & issue_due;
     wire first_open   = (state == FIRST) & pixel_valid & ~pixel_sol & (run_length < MAX_WIDTH);
     wire first_end    = (state == FIRST) & ~first_open;
     wire bad_width    = run_length[0] | (run_length < 12'd64);
@@ -120,42 +128,33 @@ module line_control #(
 
     assign front_next = take_line | issue_line | (window_left > 12'd1);
 
-    // Frame state
+    // Frame state, on the keyer clock
     always @(posedge clk) begin
         if (!rst_n) begin
-            state      <= IDLE;
-            width      <= 12'd0;
-            period     <= 16'd0;
-            since      <= 16'd0;
-            line_count <= 13'd0;
+            state <= IDLE;
+            since <= 16'd0;
         end else if (pixel_sof) begin
-            state      <= frame_start ? FIRST : IDLE;
-            since      <= 16'd1;
-            line_count <= frame_start ? 13'd1 : 13'd0;
+            state <= frame_start ? FIRST : IDLE;
+            since <= 16'd1;
         end else begin
             if (since != 16'hFFFF)
                 since <= since + 16'd1;
 
             case (state)
                 FIRST: begin
-                    if (first_end) begin
-                        width <= run_length;
+                    if (first_end)
                         state <= bad_width ? IDLE : TAKE;
-                    end
                 end
                 TAKE: begin
                     if (take_line) begin
-                        period     <= since;
-                        since      <= 16'd1;
-                        line_count <= line_count + 13'd1;
+                        since <= 16'd1;
                         if (line_count + 13'd1 == {1'b0, set_lines})
                             state <= ISSUE;
                     end
                 end
                 ISSUE: begin
                     if (issue_line) begin
-                        since      <= 16'd1;
-                        line_count <= line_count + 13'd1;
+                        since <= 16'd1;
                         if (line_count == {1'b0, set_lines} + 13'd2)
                             state <= DRAIN;
                     end
@@ -171,8 +170,45 @@ module line_control #(
         end
     end
 
-    // Valid runs from each start of line, for the width checks
+    // The period comparison for an issued line is made a cycle early, so that
+    // issue_line and the line-start gate come from a register
     always @(posedge clk) begin
+        if (!rst_n)
+            issue_due <= 1'b0;
+        else
+            issue_due <= issue_soon;
+    end
+
+    // Line-start gate
+    wire start_clk;
+
+    clock_gate u_start_gate (
+        .clk         (line_clk),
+        .enable      (pixel_sol | issue_due | (state == FIRST) | reset_seen),
+        .test_enable (scan_en),
+        .gated_clk   (start_clk)
+    );
+
+    // Width, period and line count
+    always @(posedge start_clk) begin
+        if (!rst_n) begin
+            width      <= 12'd0;
+            period     <= 16'd0;
+            line_count <= 13'd0;
+        end else if (pixel_sof) begin
+            line_count <= frame_start ? 13'd1 : 13'd0;
+        end else if (first_end) begin
+            width <= run_length;
+        end else if (take_line) begin
+            period     <= since;
+            line_count <= line_count + 13'd1;
+        end else if (issue_line) begin
+            line_count <= line_count + 13'd1;
+        end
+    end
+
+    // Valid runs from each start of line, for the width checks
+    always @(posedge line_clk) begin
         if (!rst_n) begin
             run_active  <= 1'b0;
             run_checked <= 1'b0;
@@ -190,7 +226,7 @@ module line_control #(
     end
 
     // Line window at the input
-    always @(posedge clk) begin
+    always @(posedge line_clk) begin
         if (!rst_n || pixel_sof)
             window_left <= 12'd0;
         else if (take_line || issue_line)
@@ -199,8 +235,21 @@ module line_control #(
             window_left <= window_left - 12'd1;
     end
 
+    // Error gate, open at a start of line, at the end of a valid run or of the
+    // first line, at the width cap, and while a pulse is out
+    wire run_full   = (run_length >= MAX_WIDTH);
+    wire run_closes = (run_active | (state == FIRST)) & (~pixel_valid | run_full);
+    wire error_clk;
+
+    clock_gate u_error_gate (
+        .clk         (clk),
+        .enable      ((|error_event) | pixel_sol | run_closes | reset_seen),
+        .test_enable (scan_en),
+        .gated_clk   (error_clk)
+    );
+
     // Error pulses
-    always @(posedge clk) begin
+    always @(posedge error_clk) begin
         if (!rst_n) begin
             error_event <= 7'd0;
         end else begin
@@ -216,7 +265,7 @@ module line_control #(
 
     // Stage valids, cleared by a start of frame
     integer position;
-    always @(posedge clk) begin
+    always @(posedge line_clk) begin
         if (!rst_n) begin
             stage_valid <= {(LAST-2){1'b0}};
         end else begin
@@ -227,7 +276,7 @@ module line_control #(
     end
 
     // Window extensions for the look-ahead, and the port register load
-    always @(posedge clk) begin
+    always @(posedge line_clk) begin
         if (!rst_n || pixel_sof) begin
             key_window    <= 1'b0;
             erode_window  <= 1'b0;
@@ -255,7 +304,7 @@ module line_control #(
     reg [4:0] beyond;
 
     integer step;
-    always @(posedge clk) begin
+    always @(posedge line_clk) begin
         for (step = 0; step < 5; step = step + 1)
             beyond[step] <= ({1'b0, line_count} >= {2'b00, set_lines} + step[13:0]);
     end
@@ -342,7 +391,7 @@ module line_control #(
     reg        line_first;
     reg        line_last;
 
-    always @(posedge clk) begin
+    always @(posedge start_clk) begin
         if (!rst_n) begin
             line_vertical_select <= 15'd0;
             line_vertical_read   <= 4'd0;
@@ -398,7 +447,20 @@ module line_control #(
     reg [1:0] shadow_write_mask;
     reg       shadow_source;
 
-    always @(posedge clk) begin
+    wire vertical_copy = stage_valid[HORIZONTAL_OUT-3] & ~stage_valid[HORIZONTAL_OUT-2];
+    wire erode_copy    = stage_valid[VERTICAL_OUT-4] & ~stage_valid[VERTICAL_OUT-3];
+    wire shadow_copy   = stage_valid[SHAPED_OUT-5] & ~stage_valid[SHAPED_OUT-4];
+    wire output_copy   = stage_valid[K-2] & ~stage_valid[K-1];
+    wire copy_clk;
+
+    clock_gate u_copy_gate (
+        .clk         (line_clk),
+        .enable      (vertical_copy | erode_copy | shadow_copy | output_copy | reset_seen),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk)
+    );
+
+    always @(posedge copy_clk) begin
         if (!rst_n) begin
             vertical_select    <= 15'd0;
             vertical_read      <= 4'd0;
@@ -415,24 +477,24 @@ module line_control #(
             output_first       <= 1'b0;
             output_last        <= 1'b0;
         end else begin
-            if (stage_valid[HORIZONTAL_OUT-3] && !stage_valid[HORIZONTAL_OUT-2]) begin
+            if (vertical_copy) begin
                 vertical_select <= line_vertical_select;
                 vertical_read   <= line_vertical_read;
                 vertical_write  <= line_vertical_write;
             end
-            if (stage_valid[VERTICAL_OUT-4] && !stage_valid[VERTICAL_OUT-3]) begin
+            if (erode_copy) begin
                 erode_select     <= line_erode_select;
                 erode_read       <= line_erode_read;
                 erode_write_mask <= line_erode_write;
             end
-            if (stage_valid[SHAPED_OUT-5] && !stage_valid[SHAPED_OUT-4]) begin
+            if (shadow_copy) begin
                 shadow_read        <= line_shadow_read;
                 shadow_write_mask  <= line_shadow_write;
                 shadow_source      <= line_source;
                 shadow_from_memory <= line_from_memory;
                 shadow_read_select <= line_shadow_read[1];
             end
-            if (stage_valid[K-2] && !stage_valid[K-1]) begin
+            if (output_copy) begin
                 output_line  <= line_output;
                 output_first <= line_first;
                 output_last  <= line_last;
@@ -446,7 +508,7 @@ module line_control #(
 
     wire [6:0] source_position = SOURCE_BASE + {1'b0, shadow_offset};
 
-    always @(posedge clk) begin
+    always @(posedge line_clk) begin
         if (!rst_n || pixel_sof)
             shadow_source_valid <= 1'b0;
         else
@@ -454,7 +516,7 @@ module line_control #(
     end
 
     // Either S memory word captured, for the previous-sample register
-    always @(posedge clk) begin
+    always @(posedge line_clk) begin
         if (!rst_n || pixel_sof)
             shadow_captured <= 1'b0;
         else
@@ -471,11 +533,17 @@ module line_control #(
     wire shadow_read_window_now = stage_valid[read_position + 7'd1] | stage_valid[read_position + 7'd3];
 
     // Memory groups
+    wire vertical_active;
+    wire erode_active;
+    wire shadow_active;
+
     memory_sequencer #(
         .COUNT (4)
     ) u_vertical (
-        .clk              (clk),
+        .clk              (line_clk),
         .rst_n            (rst_n),
+        .reset_seen       (reset_seen),
+        .scan_en          (scan_en),
         .cut              (pixel_sof),
         .read_window      (stage_valid[HORIZONTAL_OUT-2]),
         .read_window_now  (stage_valid[HORIZONTAL_OUT-1]),
@@ -490,14 +558,17 @@ module line_control #(
         .capture          (vertical_capture),
         .low_half         (vertical_low_half),
         .load_low         (vertical_load_low),
-        .load_high        (vertical_load_high)
+        .load_high        (vertical_load_high),
+        .active           (vertical_active)
     );
 
     memory_sequencer #(
         .COUNT (2)
     ) u_erode (
-        .clk              (clk),
+        .clk              (line_clk),
         .rst_n            (rst_n),
+        .reset_seen       (reset_seen),
+        .scan_en          (scan_en),
         .cut              (pixel_sof),
         .read_window      (stage_valid[VERTICAL_OUT-3]),
         .read_window_now  (stage_valid[VERTICAL_OUT-2]),
@@ -512,14 +583,17 @@ module line_control #(
         .capture          (erode_capture),
         .low_half         (erode_low_half),
         .load_low         (erode_load_low),
-        .load_high        (erode_load_high)
+        .load_high        (erode_load_high),
+        .active           (erode_active)
     );
 
     memory_sequencer #(
         .COUNT (2)
     ) u_shadow (
-        .clk              (clk),
+        .clk              (line_clk),
         .rst_n            (rst_n),
+        .reset_seen       (reset_seen),
+        .scan_en          (scan_en),
         .cut              (pixel_sof),
         .read_window      (shadow_read_window),
         .read_window_now  (shadow_read_window_now),
@@ -534,7 +608,15 @@ module line_control #(
         .capture          (shadow_capture),
         .low_half         (shadow_low_half),
         .load_low         (shadow_load_low),
-        .load_high        (shadow_load_high)
+        .load_high        (shadow_load_high),
+        .active           (shadow_active)
     );
+
+    // Line activity of the next cycle, which must cover every load under the
+    // line clock, the zeros at the end of a line included. The input register
+    // adds the pixels that arrive. A valid run can outlast the line window, and
+    // the last shadow reads outlast stage_valid, so both are kept as terms.
+    assign line_next = window_next | issue_soon | run_active | (|stage_valid)
+                     | vertical_active | erode_active | shadow_active;
 
 endmodule

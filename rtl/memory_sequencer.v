@@ -10,6 +10,8 @@ module memory_sequencer #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             reset_seen,
+    input  wire             scan_en,
     input  wire             cut,
     input  wire             read_window,
     input  wire             read_window_now,
@@ -24,7 +26,8 @@ module memory_sequencer #(
     output reg  [COUNT-1:0] capture,
     output reg              low_half,
     output reg              load_low,
-    output reg              load_high
+    output reg              load_high,
+    output wire             active
 );
 
     reg        read_slot;
@@ -38,15 +41,36 @@ module memory_sequencer #(
     wire [10:0] read_address  = read_window_now ? read_count : 11'd0;
     wire [10:0] write_address = write_window_now ? write_count : 11'd0;
 
+    // Address and counters, clocked only when a word is read or written
+    wire count_clk;
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (read_next | write_next | cut | reset_seen),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk) begin
+        if (!rst_n || cut) begin
+            read_count  <= 11'd0;
+            write_count <= 11'd0;
+            address     <= 11'd0;
+        end else if (read_next) begin
+            address    <= read_address;
+            read_count <= read_address + 11'd1;
+        end else if (write_next) begin
+            address     <= write_address;
+            write_count <= write_address + 11'd1;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n || cut) begin
             read_slot   <= 1'b0;
             write_slot  <= 1'b0;
-            read_count  <= 11'd0;
-            write_count <= 11'd0;
             ce          <= {COUNT{1'b0}};
             we          <= 1'b0;
-            address     <= 11'd0;
             capture     <= {COUNT{1'b0}};
             low_half    <= 1'b0;
             load_low    <= 1'b0;
@@ -57,15 +81,11 @@ module memory_sequencer #(
 
             // Memory pins
             if (read_next) begin
-                ce         <= read_mask;
-                we         <= 1'b0;
-                address    <= read_address;
-                read_count <= read_address + 11'd1;
+                ce <= read_mask;
+                we <= 1'b0;
             end else if (write_next) begin
-                ce          <= write_mask;
-                we          <= |write_mask;
-                address     <= write_address;
-                write_count <= write_address + 11'd1;
+                ce <= write_mask;
+                we <= |write_mask;
             end else begin
                 ce <= {COUNT{1'b0}};
                 we <= 1'b0;
@@ -80,5 +100,8 @@ module memory_sequencer #(
             load_high <= data_window & load_low;
         end
     end
+
+    // Any access or data load still under way
+    assign active = read_slot | write_slot | (|ce) | (|capture) | low_half | load_low | load_high;
 
 endmodule

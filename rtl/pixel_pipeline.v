@@ -2,7 +2,8 @@
 //
 // Two input registers sit on the ungated pixel clock, with the start-of-frame
 // flag that the settings copy needs. Everything else runs on the keyer clock,
-// which stops when the keyer is disabled and the pipeline has drained. The
+// which stops when the keyer is disabled and the pipeline has drained, and
+// most of it on the line clock below, which also stops between lines. The
 // line-memory controller drives every stage valid, and each stage's data
 // registers sit behind a gate on that valid, so from a start of line on the
 // port to the same line on kout the delay is exactly 43 + (HTAPS-1)/2 cycles.
@@ -61,9 +62,11 @@ module pixel_pipeline #(
     reg       hold_sof;
     reg [9:0] hold_luma;
     reg       key_load;
+    reg       line_active;
     reg       reset_seen;
 
     wire front_next;
+    wire line_next;
 
     always @(posedge clk_pix) begin
         if (!rst_n) begin
@@ -74,6 +77,7 @@ module pixel_pipeline #(
             hold_sol      <= 1'b0;
             hold_sof      <= 1'b0;
             key_load      <= 1'b0;
+            line_active   <= 1'b0;
         end else begin
             capture_valid <= vin_valid;
             capture_sol   <= vin_valid & vin_sol;
@@ -82,6 +86,7 @@ module pixel_pipeline #(
             hold_sol      <= capture_sol;
             hold_sof      <= capture_sof;
             key_load      <= capture_valid | front_next;
+            line_active   <= capture_valid | line_next;
         end
     end
 
@@ -110,6 +115,18 @@ module pixel_pipeline #(
         .gated_clk   (clk_keyer)
     );
 
+    // Line gate, for the units, the memories and most of the controller. Its
+    // enable is registered on the ungated clock, so that it is also right in
+    // the first cycle after the keyer gate opens again.
+    wire clk_line;
+
+    clock_gate u_line_gate (
+        .clk         (clk_keyer),
+        .enable      (line_active | reset_seen),
+        .test_enable (scan_en),
+        .gated_clk   (clk_line)
+    );
+
     // Unit settings, copied with the active settings
     wire [12*HTAPS-1:0] hcoef;
     wire                hcoef_center_msb;
@@ -122,7 +139,7 @@ module pixel_pipeline #(
     unit_settings #(
         .HTAPS (HTAPS)
     ) u_settings (
-        .clk              (clk_keyer),
+        .clk              (clk_line),
         .scan_en          (scan_en),
         .load             (hold_sof),
         .set_filter_en    (set_filter_en),
@@ -181,7 +198,10 @@ module pixel_pipeline #(
         .HTAPS (HTAPS)
     ) u_control (
         .clk                 (clk_keyer),
+        .line_clk            (clk_line),
         .rst_n               (rst_n),
+        .reset_seen          (reset_seen),
+        .scan_en             (scan_en),
         .pixel_valid         (hold_valid),
         .pixel_sol           (hold_sol),
         .pixel_sof           (hold_sof),
@@ -190,6 +210,7 @@ module pixel_pipeline #(
         .set_shadow_y        (set_shadow_y),
         .shadow_offset       (shadow_offset),
         .front_next          (front_next),
+        .line_next           (line_next),
         .stage_valid         (stage_valid),
         .key_window          (key_window),
         .erode_window        (erode_window),
@@ -232,7 +253,7 @@ module pixel_pipeline #(
     wire [15:0] key;
 
     key_generator u_key (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .scan_en     (scan_en),
         .stage_valid ({stage_valid[5:3], key_load}),
         .luma        (hold_luma),
@@ -247,7 +268,7 @@ module pixel_pipeline #(
     horizontal_filter #(
         .HTAPS (HTAPS)
     ) u_horizontal (
-        .clk          (clk_keyer),
+        .clk          (clk_line),
         .scan_en      (scan_en),
         .window_first (stage_valid[6] & ~stage_valid[7]),
         .window_valid (key_window),
@@ -269,14 +290,14 @@ module pixel_pipeline #(
     wire        vertical_high_clk;
 
     clock_gate u_vertical_low_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (vertical_load_low),
         .test_enable (scan_en),
         .gated_clk   (vertical_low_clk)
     );
 
     clock_gate u_vertical_high_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (vertical_load_high),
         .test_enable (scan_en),
         .gated_clk   (vertical_high_clk)
@@ -291,7 +312,7 @@ module pixel_pipeline #(
     end
 
     line_ram u_ram_v0 (
-        .clk   (clk_keyer),
+        .clk   (clk_line),
         .ce    (vertical_ce[0]),
         .we    (vertical_we),
         .addr  (vertical_address),
@@ -300,7 +321,7 @@ module pixel_pipeline #(
     );
 
     line_ram u_ram_v1 (
-        .clk   (clk_keyer),
+        .clk   (clk_line),
         .ce    (vertical_ce[1]),
         .we    (vertical_we),
         .addr  (vertical_address),
@@ -309,7 +330,7 @@ module pixel_pipeline #(
     );
 
     line_ram u_ram_v2 (
-        .clk   (clk_keyer),
+        .clk   (clk_line),
         .ce    (vertical_ce[2]),
         .we    (vertical_we),
         .addr  (vertical_address),
@@ -318,7 +339,7 @@ module pixel_pipeline #(
     );
 
     line_ram u_ram_v3 (
-        .clk   (clk_keyer),
+        .clk   (clk_line),
         .ce    (vertical_ce[3]),
         .we    (vertical_we),
         .addr  (vertical_address),
@@ -333,28 +354,28 @@ module pixel_pipeline #(
     wire v3_capture_clk;
 
     clock_gate u_v0_capture_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (vertical_capture[0]),
         .test_enable (scan_en),
         .gated_clk   (v0_capture_clk)
     );
 
     clock_gate u_v1_capture_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (vertical_capture[1]),
         .test_enable (scan_en),
         .gated_clk   (v1_capture_clk)
     );
 
     clock_gate u_v2_capture_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (vertical_capture[2]),
         .test_enable (scan_en),
         .gated_clk   (v2_capture_clk)
     );
 
     clock_gate u_v3_capture_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (vertical_capture[3]),
         .test_enable (scan_en),
         .gated_clk   (v3_capture_clk)
@@ -385,7 +406,7 @@ module pixel_pipeline #(
     wire [15:0] vertical;
 
     vertical_filter u_vertical (
-        .clk           (clk_keyer),
+        .clk           (clk_line),
         .scan_en       (scan_en),
         .current_valid (stage_valid[HORIZONTAL_OUT]),
         .tap_valid     (stage_valid[HORIZONTAL_OUT+1]),
@@ -409,14 +430,14 @@ module pixel_pipeline #(
     wire        erode_high_clk;
 
     clock_gate u_erode_low_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (erode_load_low),
         .test_enable (scan_en),
         .gated_clk   (erode_low_clk)
     );
 
     clock_gate u_erode_high_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (erode_load_high),
         .test_enable (scan_en),
         .gated_clk   (erode_high_clk)
@@ -431,7 +452,7 @@ module pixel_pipeline #(
     end
 
     line_ram u_ram_e0 (
-        .clk   (clk_keyer),
+        .clk   (clk_line),
         .ce    (erode_ce[0]),
         .we    (erode_we),
         .addr  (erode_address),
@@ -440,7 +461,7 @@ module pixel_pipeline #(
     );
 
     line_ram u_ram_e1 (
-        .clk   (clk_keyer),
+        .clk   (clk_line),
         .ce    (erode_ce[1]),
         .we    (erode_we),
         .addr  (erode_address),
@@ -453,14 +474,14 @@ module pixel_pipeline #(
     wire e1_capture_clk;
 
     clock_gate u_e0_capture_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (erode_capture[0]),
         .test_enable (scan_en),
         .gated_clk   (e0_capture_clk)
     );
 
     clock_gate u_e1_capture_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (erode_capture[1]),
         .test_enable (scan_en),
         .gated_clk   (e1_capture_clk)
@@ -481,7 +502,7 @@ module pixel_pipeline #(
     wire [15:0] shaped;
 
     erode_dilate u_erode (
-        .clk          (clk_keyer),
+        .clk          (clk_line),
         .scan_en      (scan_en),
         .row_valid    (stage_valid[VERTICAL_OUT]),
         .column_valid (stage_valid[VERTICAL_OUT+1]),
@@ -507,14 +528,14 @@ module pixel_pipeline #(
     wire        shadow_high_clk;
 
     clock_gate u_shadow_low_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (shadow_load_low),
         .test_enable (scan_en),
         .gated_clk   (shadow_low_clk)
     );
 
     clock_gate u_shadow_high_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (shadow_load_high),
         .test_enable (scan_en),
         .gated_clk   (shadow_high_clk)
@@ -529,7 +550,7 @@ module pixel_pipeline #(
     end
 
     line_ram u_ram_s0 (
-        .clk   (clk_keyer),
+        .clk   (clk_line),
         .ce    (shadow_ce[0]),
         .we    (shadow_we),
         .addr  (shadow_address),
@@ -538,7 +559,7 @@ module pixel_pipeline #(
     );
 
     line_ram u_ram_s1 (
-        .clk   (clk_keyer),
+        .clk   (clk_line),
         .ce    (shadow_ce[1]),
         .we    (shadow_we),
         .addr  (shadow_address),
@@ -551,14 +572,14 @@ module pixel_pipeline #(
     wire s1_capture_clk;
 
     clock_gate u_s0_capture_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (shadow_capture[0]),
         .test_enable (scan_en),
         .gated_clk   (s0_capture_clk)
     );
 
     clock_gate u_s1_capture_gate (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .enable      (shadow_capture[1]),
         .test_enable (scan_en),
         .gated_clk   (s1_capture_clk)
@@ -580,7 +601,7 @@ module pixel_pipeline #(
     wire [15:0] shaped_delayed;
 
     shadow_generator u_shadow (
-        .clk            (clk_keyer),
+        .clk            (clk_line),
         .scan_en        (scan_en),
         .shift_valid    (shadow_window),
         .select_valid   (stage_valid[SHAPED_OUT+16]),
@@ -602,7 +623,7 @@ module pixel_pipeline #(
 
     // Output stage
     output_stage u_output (
-        .clk         (clk_keyer),
+        .clk         (clk_line),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .round_valid (stage_valid[K-2]),
