@@ -299,10 +299,19 @@ an ASAP7 ICG behind the wrapper ``clock_gate``.
      - Covers
      - Enable
    * - Keyer gate
-     - Every pixel unit, the line-memory controller and the memories' clock
-       branch
+     - The line-memory controller's frame state and the line-activity gate
      - Active ENABLE, or pipeline busy (a registered flag that stays set
        until every generated valid has cleared), or pixel reset
+   * - Line-activity gate
+     - Every pixel unit, the stage-valid chain, the memories' clock pins and
+       their capture and write-data registers
+     - A line in the pipeline (a flop on the raw clock, set from the input
+       valid and the controller's look-ahead of the next line event), or
+       pixel reset
+   * - Controller load gates
+     - Line-start copies, region selects, error flags and the memory
+       address counters
+     - Their load condition, or pixel reset
    * - Stage gates
      - The data registers of one pipeline stage
      - That stage's generated valid, a flop output with no logic after it,
@@ -324,9 +333,12 @@ reset; data registers have no reset. In ``test_mode`` the reset
 synchronizers are bypassed from the port, and in scan shift the gates'
 test enables follow ``scan_en``.
 
-The memories' clock pins are placed on the register tree about 40 to 80 ps
-ahead of the mean flop arrival, which helps both the 50 ps hold time at the
-memory inputs and the read path.
+The line-activity gate stops the datapath's part of the tree in horizontal
+blanking, which is most of the difference between partial and full load
+(run r03 found 2.06 mW of clock power that did not follow the video before
+it was added). The memories' clock pins are placed on the register tree
+about 40 to 80 ps ahead of the mean flop arrival, which helps both the
+50 ps hold time at the memory inputs and the read path.
 
 Crossings
 ---------
