@@ -22,9 +22,8 @@ global_connect
 estimate_parasitics -placement
 set report $flow_dir/3_place.rpt
 report_design_area
-report_design_area > $report
 puts "cells: [llength [$block getInsts]]"
-set summary [open $report a]
+set summary [open $report w]
 puts $summary "cells: [llength [$block getInsts]]"
 close $summary
 report_worst_slack -max >> $report
