@@ -78,40 +78,54 @@ Runs
 Coverage and mutants
 --------------------
 
-Figures from ``signoff run signoff/keyer.toml --only coverage,mutants`` at
-commit 2b16b8a: lines 100%, branches 99.5%, mutants 28 of 30 over all
-modules and 18 of 20 in control logic.
+Figures from ``signoff run signoff/keyer.toml --only
+lock,design,bench,coverage,mutants -j 4`` at commit 8c0e20b: lines 100%,
+branches 99.5%, mutants 28 of 30 over all modules and 18 of 20 in control
+logic.
 
 The uncovered branch is the saturation of the line-period counter
 (``since`` in ``line_control``), which needs more than 65,535 cycles
-without a start of line. Four mutants survive. We worked each one through
-by hand and found no input that shows it at a port, so no test can catch
-them:
+without a start of line.
+
+Four mutants survive. Each breaks a rule of the specification: the keyer
+gate's enable, a controller load gate that opens only on its load
+condition, or ``ce_in`` low on a memory that has nothing to do. None of
+them changes a port. Each was traced by hand, and a copy of the RTL with
+the mutant applied passes every run of the bench. A check of these rules
+would have to watch a clock gate or a memory pin inside the design, and the
+bench sees only the ports. The mutant and netlist simulations also run a
+flattened design, in which the internal names do not exist.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Mutant
-     - Why no port shows it
-   * - ``port_load`` stuck at 1 (``line_control``)
-     - The output key registers hold a non-zero value only in a cycle in
-       which ``port_load`` is already 1, and each such cycle is followed by
-       one that loads zero, an early SOF included. Loading in every cycle
-       gives the same values. The extra busy term only keeps the keyer
-       clock running, which changes power, not function.
-   * - ``erode_copy`` stuck at 1 (``line_control``)
-     - The select copy then loads through the whole window instead of its
-       first cycle. Its source changes only when a line is taken or issued,
-       at least W + 32 cycles after the previous one, or at an SOF, which
-       clears every stage valid on the same edge.
+     - Effect, and why no port shows it
+   * - The load term of ``port_load`` stuck at 1 (``line_control``)
+     - ``port_load`` is then high except in the cycle after a start of
+       frame, so ``busy`` never clears and the keyer clock keeps running
+       with ENABLE low. The output key registers hold a non-zero value only
+       in a cycle in which ``port_load`` is already 1, and each such cycle
+       is followed by one that loads zero, an early SOF included, so loading
+       in every cycle gives the same values. The cost is clock power only.
+   * - ``erode_copy`` stuck at 1 as the load condition of the erode selects
+       (``line_control``)
+     - The copy gate still opens only at the four region copies, but the
+       erode selects and masks now load at each of them. At the vertical
+       copy of line n+1 they take that line's values six cycles early. The
+       erode window of line n closed at least 20 cycles earlier, because
+       line n+1 starts at least W + 32 cycles after line n.
    * - The shadow sequencer's count-gate enable stuck at 1
-     - The gate only opens more often. The counters behind it keep their
-       own load conditions, so only clock power changes.
-   * - ``!rst_n || cut`` stuck at 0 in the erode sequencer's flags
-     - At most one extra access to word 0 follows a cut or a reset, and
-       every word of an erode memory is written again before the next frame
-       reads it.
+       (``memory_sequencer``)
+     - The gate opens in every line-clock cycle. The counters behind it keep
+       their own load conditions, so only clock power changes.
+   * - ``!rst_n || cut`` stuck at 0 in the erode sequencer's access
+       registers (``memory_sequencer``)
+     - A cut or a reset no longer clears the slots, ``ce`` and ``we``, so
+       one extra access to word 0 follows it before the cleared windows stop
+       the sequence. Every word of an erode memory is written again before
+       the next frame reads it.
 
 Own checks
 ----------

@@ -107,3 +107,7 @@ test-abstract-check:
 	$(PYTHON_EXE) scripts/check_abstract.py tests/cases/abstract_m7_kept.lef
 	$(call expect_failure,$(PYTHON_EXE) scripts/check_abstract.py tests/cases/abstract_m7_covered.lef,abstract_m7_covered,reserved track 0 )
 	$(call expect_failure,$(PYTHON_EXE) scripts/check_abstract.py tests/cases/abstract_m7_open.lef,abstract_m7_open,track 191 )
+
+# Layout picture for the run records
+picture-%: $(FLOW_DIR)/%.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=$(FLOW_DIR)/$*.png openroad -no_init -exit scripts/layout_picture.tcl
