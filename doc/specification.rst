@@ -301,7 +301,9 @@ an ASAP7 ICG behind the wrapper ``clock_gate``.
    * - Keyer gate
      - The line-memory controller's frame state and the line-activity gate
      - Active ENABLE, or pipeline busy (a registered flag that stays set
-       until every generated valid has cleared), or pixel reset
+       until every generated valid has cleared), or pixel reset. With
+       ENABLE low and no reset, the gated clock stops within three cycles
+       of the last generated valid clearing.
    * - Line-activity gate
      - Every pixel unit, the stage-valid chain, the memories' clock pins and
        their capture and write-data registers
@@ -311,7 +313,11 @@ an ASAP7 ICG behind the wrapper ``clock_gate``.
    * - Controller load gates
      - Line-start copies, region selects, error flags and the memory
        address counters
-     - Their load condition, or pixel reset
+     - Their load condition, or pixel reset. The line-start copies load at
+       an SOF, the end of the first line, a taken line or an issued line.
+       Each region's selects load at that region's copy. A memory group's
+       address counters count only in its read or write window or at a
+       cut.
    * - Stage gates
      - The data registers of one pipeline stage
      - That stage's generated valid, a flop output with no logic after it,

@@ -92,9 +92,10 @@ gate's enable, a controller load gate that opens only on its load
 condition, or ``ce_in`` low on a memory that has nothing to do. None of
 them changes a port. Each was traced by hand, and a copy of the RTL with
 the mutant applied passes every run of the bench. A check of these rules
-would have to watch a clock gate or a memory pin inside the design, and the
-bench sees only the ports. The mutant and netlist simulations also run a
-flattened design, in which the internal names do not exist.
+has to watch a clock gate or a memory pin inside the design, and the bench
+sees only the ports. The mutant and netlist simulations also run a
+flattened design, in which the internal names do not exist, so the four
+still count as survivors in the figures above.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +127,35 @@ flattened design, in which the internal names do not exist.
        one extra access to word 0 follows it before the cleared windows stop
        the sequence. Every word of an erode memory is written again before
        the next frame reads it.
+
+The own check ``check-gating`` (see Own checks) watches these gates and
+pins in the hierarchical RTL and catches all four. With each mutant
+applied to a copy of the RTL, the bench still passed in every run and the
+check found the violations below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Mutant
+     - Rule that fails
+     - Runs with violations
+   * - Load term of ``port_load``
+     - keyer_clock
+     - All 11 (28,980 cycles)
+   * - ``erode_copy`` as the erode load condition
+     - controller_loads
+     - All but idle (1,333 loads)
+   * - Shadow count-gate enable
+     - count_gates
+     - All but idle (38,352 edges)
+   * - Clear of the erode access registers
+     - memory_access
+     - resets (1), testmode (1) and violations (3)
+
+The keyer is disabled throughout the idle run, so its line clock runs only
+during the reset and the second and third mutants have nothing to act on
+there.
 
 Own checks
 ----------
@@ -160,3 +190,14 @@ each has a ``make check-NAME-fails`` target that runs it on a bad input from
    * - check-scan
      - Shift simulation through each of the eight chains of the stitched
        netlist.
+   * - check-gating
+     - Verilator simulation of the hierarchical RTL over every case in
+       ``tests/cases/``, with a monitor of the clock gates and memory pins.
+       The keyer clock must have no edge while the active ENABLE is low,
+       out of reset, once every generated valid has been clear for three
+       cycles. The line-start copies must change only at a line start, and
+       the region selects only at their own region's copy. Each group's
+       address-counter gate must open only in its read or write window, at
+       a cut or in reset, and ``ce_in`` must be high only for a read in the
+       group's read window or a write in its write window. No violation in
+       any run, and the bench passes in every run.

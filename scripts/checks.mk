@@ -9,11 +9,11 @@ CHECK_NETLIST ?=
 CHECK_DB ?= $(CHECKS_FLOW_DIR)/6_final.odb
 SCAN_CUT_CHAIN ?= 3
 
-.PHONY: own-checks check-power check-gated check-slvt check-utilization check-reset check-scan
+.PHONY: own-checks check-power check-gated check-slvt check-utilization check-reset check-scan check-gating
 .PHONY: own-checks-fail check-power-fails check-gated-fails check-slvt-fails check-utilization-fails
-.PHONY: check-reset-fails check-scan-fails
+.PHONY: check-reset-fails check-scan-fails check-gating-fails
 
-own-checks: check-power check-gated check-slvt check-utilization check-reset check-scan
+own-checks: check-power check-gated check-slvt check-utilization check-reset check-scan check-gating
 
 # Each report ends in PASS or FAIL, and a report that is missing or cut short fails.
 define checks_verdict
@@ -72,6 +72,11 @@ check-scan:
 	FLOW_DIR=$(CHECKS_FLOW_DIR) CHECK_NETLIST=$(CHECK_NETLIST) scripts/check_scan.sh
 	$(call checks_verdict,$(CHECKS_DIR)/scan_shift.rpt)
 
+# Clock-gate and memory-enable rules on the RTL, over every test case
+check-gating:
+	scripts/check_gating.sh
+	$(call checks_verdict,$(CHECKS_DIR)/gating.rpt)
+
 # Bad inputs
 # Each check must fail on its bad input, for the reason named.
 define checks_expect_failure
@@ -80,7 +85,8 @@ define checks_expect_failure
 @echo "$(2): failed as expected"
 endef
 
-own-checks-fail: check-power-fails check-gated-fails check-slvt-fails check-utilization-fails check-reset-fails check-scan-fails
+own-checks-fail: check-power-fails check-gated-fails check-slvt-fails check-utilization-fails check-reset-fails check-scan-fails \
+    check-gating-fails
 
 check-power-fails:
 	@mkdir -p $(CHECKS_DIR)
@@ -111,3 +117,12 @@ check-reset-fails:
 
 check-scan-fails:
 	$(call checks_expect_failure,FLOW_DIR=$(CHECKS_FLOW_DIR) CHECK_NETLIST=$(CHECK_NETLIST) scripts/check_scan.sh --cut $(SCAN_CUT_CHAIN),scan_fails,failure: 1 chains broken)
+
+GATING_BAD_RTL := $(CHECKS_DIR)/gating_fails_rtl
+
+check-gating-fails:
+	@rm -rf $(GATING_BAD_RTL) && mkdir -p $(GATING_BAD_RTL)
+	cp $(CHECKS_RTL) $(GATING_BAD_RTL)/
+	sed -i -f tests/cases/gating_keyer_enable_stuck.sed $(GATING_BAD_RTL)/line_control.v
+	@! cmp -s rtl/line_control.v $(GATING_BAD_RTL)/line_control.v || { echo "gating_fails: the sed script changed nothing"; exit 1; }
+	$(call checks_expect_failure,scripts/check_gating.sh gating_fails $(GATING_BAD_RTL),gating_fails,violations of keyer_clock)
