@@ -111,10 +111,14 @@ ci:
 	signoff run signoff/keyer.toml -j $(THREADS) --early $(FLOW_DIR)/3_1_global_place.odb --out build/signoff-ci-early
 
 # Whole sign-off: every stage to GDS and the views, the sign-off command,
-# then the project's own checks. Every part runs even when an earlier one
-# fails, and the target fails if any did.
+# then the project's own checks and their runs on bad inputs. Every part
+# runs even when an earlier one fails, and the target fails if any did.
 signoff: views
-	status=0; 	signoff run signoff/keyer.toml -j $(THREADS) || status=1; 	$(MAKE) own-checks || status=1; 	exit $$status
+	status=0; \
+	signoff run signoff/keyer.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks-fail || status=1; \
+	exit $$status
 
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/keyer.toml -j $(THREADS) --early $< --out build/signoff-early

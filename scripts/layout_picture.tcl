@@ -8,11 +8,12 @@ read_db $database
 set inner [file normalize [file join [file dirname $picture] picture_inner.tcl]]
 set channel [open $inner w]
 puts $channel "gui::fit"
-puts $channel "gui::set_display_controls {Misc/Instances/*} visible true"
-puts $channel "gui::set_display_controls {Layers/*} visible true"
+puts $channel "gui::set_display_controls {Instances/*} visible true"
+puts $channel "gui::set_display_controls {Blockages/*} visible false"
+puts $channel "gui::set_display_controls {Layers/M7} visible false"
 puts $channel "gui::set_display_controls {Nets/Power} visible false"
 puts $channel "gui::set_display_controls {Nets/Ground} visible false"
-puts $channel "save_image -resolution 0.3 $picture"
+puts $channel "save_image -resolution 0.12 $picture"
 puts $channel "gui::hide"
 close $channel
 gui::show "source $inner" false
