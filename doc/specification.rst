@@ -388,9 +388,11 @@ Floorplan
 ---------
 
 The outline is square. The memories take 27,096 um2 (eight LEF outlines of
-20.33 um by 166.6 um), the standard cells about 7,500 um2 at synthesis and
-the taps about 230 um2, so 52% utilization gives a core of about 259 um by
-259 um. The exact size is set at RTL freeze from the scan-ready netlist.
+20.33 um by 166.6 um), the scan-ready standard cells 4,886 um2 and the taps
+202 um2, so 52% utilization gives a core of 248.94 um by 248.94 um. With a
+2.16 um margin on each side the die is 253.26 um square (64,141 um2). These
+are the figures of the frozen RTL, and the floorplan stage derives them
+from the netlist in every run.
 
 .. code-block:: text
 

@@ -22,6 +22,151 @@ proc misses {} {
         capacitance [sta::max_capacitance_violation_count]]
 }
 
+# Threshold recovery
+# A cell whose paths keep enough setup slack takes the next slower flavour
+# of the same footprint, so no wire moves. Cells that drive the clock
+# network stay as they are.
+proc output_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pins [sta::find_pin [$iterm getName]]
+        }
+    }
+    return $pins
+}
+
+# Worst setup slack at the cell's data pins: outputs for the paths that
+# start or pass there, inputs for a flop's own setup check
+proc cell_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "" || [sta::is_clock $pin]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc on_clock_network {inst} {
+    foreach pin [output_pins $inst] {
+        if {[sta::is_clock $pin]} {
+            return 1
+        }
+    }
+    return [string match {ICG*} [[$inst getMaster] getName]]
+}
+
+# Swaps in chunks, most slack first. After each chunk, the swapped cells
+# that now sit on a path under the margin go back. Returns the swapped
+# cells with their former masters.
+proc recover_threshold {from to margin chunk} {
+    set db [ord::get_db]
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *_ASAP7_75t_$from [[$inst getMaster] getName]] || [on_clock_network $inst]} {
+            continue
+        }
+        set slack [cell_slack $inst]
+        if {$slack > 2 * $margin && $slack < 1e29} {
+            lappend candidates [list $slack $inst]
+        }
+    }
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    set kept {}
+    for {set start 0} {$start < [llength $candidates]} {incr start $chunk} {
+        set swapped {}
+        foreach entry [lrange $candidates $start [expr {$start + $chunk - 1}]] {
+            set inst [lindex $entry 1]
+            set master [$inst getMaster]
+            regsub "_$from\$" [$master getName] "_$to" other
+            set other [$db findMaster $other]
+            if {$other ne "NULL"} {
+                $inst swapMaster $other
+                lappend swapped [list $inst $master]
+            }
+        }
+        for {set pass 0} {$pass < 5 && [worst_slack -max] < $margin} {incr pass} {
+            set still {}
+            foreach entry $swapped {
+                lassign $entry inst master
+                if {[cell_slack $inst] < $margin} {
+                    $inst swapMaster $master
+                } else {
+                    lappend still $entry
+                }
+            }
+            set swapped $still
+        }
+        if {[worst_slack -max] < $margin} {
+            foreach entry $swapped {
+                lassign $entry inst master
+                $inst swapMaster $master
+            }
+            set swapped {}
+        }
+        lappend kept {*}$swapped
+        puts [format "threshold recovery %s to %s: %d of %d candidates, worst slack %.1f ps" \
+            $from $to [llength $kept] [expr {min($start + $chunk, [llength $candidates])}] [worst_slack -max]]
+    }
+    return $kept
+}
+
+# Swapped cells that drive a net with a pin over the slew limit, or start
+# a hold miss, get their former masters back. Last swaps go first, so a
+# cell that took two steps can fall back one or both.
+proc net_slew {pin} {
+    set worst 0.0
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+        set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+proc restore_threshold {swapped slew_limit} {
+    set kept {}
+    foreach entry [lreverse $swapped] {
+        lassign $entry inst master
+        set bad 0
+        foreach pin [output_pins $inst] {
+            set hold [get_property $pin slack_min]
+            if {[net_slew $pin] > $slew_limit || ($hold ne "" && $hold < 0)} {
+                set bad 1
+            }
+        }
+        if {$bad} {
+            $inst swapMaster $master
+        } else {
+            lappend kept $entry
+        }
+    }
+    puts "threshold recovery: [expr {[llength $swapped] - [llength $kept]}] swaps undone for slew or hold"
+    return $kept
+}
+
+# Leakage at SS is most of the idle load's power, and an SLVT cell leaks
+# about six times as much as its LVT twin, which leaks about seven times as
+# much as the RVT one. Slow flavours are taken where the slow corner keeps
+# 25 ps of setup slack, which covers the gap to sign-off's own extraction.
+set threshold_margin 25.0
+set swapped [recover_threshold SL L $threshold_margin 1000]
+lappend swapped {*}[recover_threshold L R $threshold_margin 2000]
+# 320 ps is the libraries' max_transition.
+set swapped [restore_threshold $swapped 320.0]
+puts "threshold recovery: [llength $swapped] swaps kept"
+
 # Misses on extracted parasitics
 set before [misses]
 puts "eco before: $before"
