@@ -13,7 +13,7 @@ puts $channel "gui::set_display_controls {Blockages/*} visible false"
 puts $channel "gui::set_display_controls {Layers/M7} visible false"
 puts $channel "gui::set_display_controls {Nets/Power} visible false"
 puts $channel "gui::set_display_controls {Nets/Ground} visible false"
-puts $channel "save_image -resolution 0.12 $picture"
+puts $channel "save_image -resolution 0.2 $picture"
 puts $channel "gui::hide"
 close $channel
 gui::show "source $inner" false
