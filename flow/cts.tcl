@@ -442,6 +442,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
+global_connect
 
 report_worst_slack -max
 report_worst_slack -min

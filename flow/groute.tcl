@@ -25,6 +25,7 @@ repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_grt_congestion_repair.rpt
 check_placement -verbose
+global_connect
 
 # Antennas
 # ASAP7 has no antenna rules, so this only confirms that none are read.
