@@ -134,7 +134,8 @@ the fix. A second reading of the plan added the cases S1 to S3.
        block's wires.
      - The abstract obstructs M7 tracks 64 to 191 of every group of 192 and
        leaves tracks 0 to 63 free.
-     - Check of the delivered LEF against the reserved tracks.
+     - ``check-abstract`` on the delivered LEF, run as it is written
+       (run r05: 1,344 reserved tracks free, no fault).
 
 The readers also worked through these parts and found them sound: the
 three-line alignment of the filter and erode windows, read-before-write in

@@ -201,3 +201,14 @@ each has a ``make check-NAME-fails`` target that runs it on a bad input from
        a cut or in reset, and ``ce_in`` must be high only for a read in the
        group's read window or a write in its write window. No violation in
        any run, and the bench passes in every run.
+   * - check-abstract
+     - The LEF abstract in ``build/views/``: M7 tracks 0 to 63 of every
+       group of 192 free of obstructions and pins, tracks 64 to 191
+       obstructed over the full height. It runs as the abstract is written,
+       and ``make test-abstract-check`` runs it on a correct abstract and on
+       two bad ones (a reserved track covered, an own track left open).
+
+Results of the whole run r05 (``runs/r05_route_eco_signoff.rst``): every
+check passed, with idle at 9.9% and partial load at 55.1% of full load,
+98.9% of flops gated and 0.3% SLVT cells. ``make own-checks-fail`` saw each
+check fail on its bad input.

@@ -44,3 +44,23 @@ Runs
      - not routed
      - 32,666
      - r03_power_at_cts.rst
+   * - r04
+     - 8c0e20b (RTL 2b16b8a)
+     - global route
+     - +52.8 (SS, flow SDC)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not routed
+     - 32,708
+     - r04_gated_rtl_to_global_route.rst
+   * - r05
+     - 8bfaa7d (RTL 2b16b8a)
+     - GDS, views, whole sign-off (PASS)
+     - +25.3 (SS, sign-off)
+     - 0
+     - +9.5 (FF, sign-off)
+     - 0
+     - 0
+     - 32,713
+     - r05_route_eco_signoff.rst

@@ -86,7 +86,7 @@ define checks_expect_failure
 endef
 
 own-checks-fail: check-power-fails check-gated-fails check-slvt-fails check-utilization-fails check-reset-fails check-scan-fails \
-    check-gating-fails
+    check-gating-fails test-abstract-check
 
 check-power-fails:
 	@mkdir -p $(CHECKS_DIR)

@@ -5,57 +5,106 @@ stream of UHD luma samples, one per clock at 1.0625 GHz, into a shaped key
 and a shadow key at a fixed latency of three lines plus 49 clocks. The key
 generator, a 13 x 5 soft filter, erode/dilate and the shadow generator run
 in one pipeline over eight 2048x39 line memories. It is hardened as one flat
-ASAP7 block, `keyer`.
+ASAP7 block, `keyer`. The block is flat, so there is no hierarchy to time
+flat: sign-off times the whole block in one netlist.
 
-![Placement of the keyer](runs/r02/placement.png)
+![Routed layout of the keyer](runs/r05/layout.png)
 
-The picture is the placed block of run r02: the eight line memories stand
-in facing pairs on the south edge, and the logic sits in the band above
-them.
+The picture is the routed block of run r05: the eight line memories stand
+in facing pairs on the south edge, the logic sits in the band above them,
+and the memory channels hold the capture and write-data registers.
+
+## Status
+
+The routed block passes the whole sign-off: `signoff run
+signoff/keyer.toml` gave **SIGNOFF PASS** (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record not applicable) on the build
+of run r05, made stage by stage from the flow of commit 8bfaa7d, and every
+own check passed on the same build. `signoff/pending` is empty.
+
+The rebuild from a clean checkout by `make signoff`, which is what signs
+the block off, is recorded below under "Clean rebuild".
+
+**RTL freeze** is declared at commit 2b16b8a, the last commit that changed
+`rtl/`. Later RTL changes need a reason from a report, a review or a
+failing test. The outline that 52% utilization of the scan-ready netlist
+gives, as `make check-utilization` and the sign-off run measure it:
+
+| Outline | Value |
+|---|---|
+| Die | 253.26 um x 253.26 um, die_area_um2 = 64,140.6 |
+| Core | 248.94 um x 248.94 um, 61,971.1 um2 |
+| Utilization, routed | 52.79% (memories, cells and taps over the core) |
 
 ## Targets and results
 
-Figures come from commit 4b1a76b unless the row names another run. The
-block is **not signed off**: no routed layout exists yet, so the whole
-`signoff` run has not been made.
+Figures come from run r05 (flow of commit 8bfaa7d, RTL of 2b16b8a) unless
+the row names another run. Sign-off figures are from
+`build/signoff/keyer/report.json` of that run, own-check figures from
+`make own-checks` on the same build.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Pixel clock setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +155.7 ps at placement, ideal clocks | r02 | open (needs routed timing) |
-| Hold at FF | 8 ps uncertainty | -14.9 ps at placement, ideal clocks | r02 | open |
+| Pixel clock setup | 941 ps at SS, 28 ps uncertainty, 5% OCV | +25.3 ps (SS), +249.8 (TT), +306.2 (FF) | signoff slack | met |
+| Hold | 8 ps uncertainty, every corner | +9.5 ps (FF), +19.9 (TT), +34.4 (SS) | signoff slack | met |
+| Shift mode | 10 ns scan clocks | setup +5,645 ps, hold +9.5 ps | signoff slack | met |
+| Clock slew | 60 ps at TT | 29.5 ps | signoff clocks | met |
 | Throughput | 1 pixel per clock | 1.000 | bench, workload run | met |
 | Latency | 3 lines + at most 64 clocks, same in every setting | 3 lines + 49 clocks in all 11 runs | bench | met |
-| Bit-exact keys | against the model | all 11 bench runs pass | bench | met |
-| Idle standard-cell power | at most 15% of full load | 14.2% (synthesized netlist, no parasitics) | check-power | open (estimate) |
-| Partial-load power | at most 60% of full load | 64.3% (synthesized netlist, no parasitics) | check-power | open (missed) |
-| Flops behind clock gates | at least 90% | 98.9% (synthesized netlist) | check-gated | open (final netlist) |
-| SLVT cells | at most 28% | 11.2% at placement | r02 | open (final netlist) |
-| Starting utilization | 52%, square | 51.97%, 248.94 um core | r02 | met |
-| Static IR drop | 3% per rail | not measured | | open |
-| Routing | M1 to M7, a third of M7 reserved | reservation in place as blockages | r02 | open |
+| Bit-exact keys | against the model | all 11 bench runs, RTL and both netlists | bench, gatesim | met |
+| Idle standard-cell power | at most 15% of full load | 9.9% (1.074 of 10.863 mW) | check-power | met |
+| Partial-load power | at most 60% of full load | 55.1% (5.985 of 10.863 mW) | check-power | met |
+| Flops behind clock gates | at least 90% | 98.9% | check-gated | met |
+| SLVT cells | at most 28% | 0.3% | check-slvt | met |
+| Static IR drop | 3% per rail at SS | 1.11% (6.97 mV) | signoff ir | met |
+| Starting utilization | 52%, square | 52% at the floorplan, 52.79% routed | check-utilization | met |
+| Routing | M1 to M7, a third of M7 reserved | no shape in the 21 reserved bands, abstract leaves them free | check-utilization, check-abstract | met |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | signoff drc, lvs | met |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | signoff mutants | met |
 
-Power figures on a netlist without a clock tree or parasitics are
-estimates; the memories have only a typical-corner model.
+Figures that rest on the memories' typical-only timing and power views are
+estimates: paths that touch a memory at SS and FF, and the 3 mW counted for
+each memory in power and IR drop.
+
+## Clean rebuild
+
+`make signoff` from a clean clone of commit d020f8f (the same RTL, with the
+clock-tree and global-route stages now connecting their repair buffers'
+supplies) is running; its verdict is not yet recorded.
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and testbench; the whole RTL at
-HTAPS = 13; the function checks (`signoff --only lock,design,bench,coverage,mutants`:
-lines 100%, branches 99.5%, mutants 30 of 30 and 17 of 20); constraints by
-mode; the flow through detailed placement with its floorplan and scan
-checks; `signoff --early` on the placed database.
+HTAPS = 13 and its freeze; constraints by mode; the flow from synthesis to
+GDS, with the ECO stage and the hand-off views (LEF abstract with the M7
+reservation, Liberty at SS, TT and FF, netlist, SPEF, SDC); the whole
+sign-off run (PASS); the own checks (power ratios, gated flops, SLVT share,
+utilization and M7 reservation, four-state reset, scan shift, gating), each
+seen to fail on its bad input.
 
-Open: clock trees, routing, GDS and the hand-off views; the whole
-`signoff` run; the partial-load power ratio; IR drop.
+Open, and listed in `doc/verification.rst`:
+
+- Four mutants survive signoff's port-level bench: each only keeps a clock
+  gate or a memory enable on longer than the specification allows. The
+  project's own `check-gating` catches all four.
+- DRC ran on 136 of the die's 676 windows, as the tool draws them. ASAP7
+  has no LVS deck, so LVS traced the metal to the cells' pins only.
+- The threshold recovery in the ECO stage kept 1,727 cells at LVT after a
+  transient worst-slack reading of the timer (run r05). It costs leakage
+  only.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test: function checks, flow through global placement with its checks, early sign-off |
+| `make ci` | The CI test: function checks with coverage and mutants, the flow through global placement with its checks, early sign-off |
 | `make place` | Synthesis through detailed placement, into `build/flow/` |
-| `make signoff` | Every stage to GDS and the views, then `signoff` and the own checks |
-| `make own-checks` | Power ratios, gated flops, SLVT share, utilization and M7, reset and scan simulations |
+| `make gds` | Every stage to the routed, filled and streamed block |
+| `make views` | GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC, into `build/views/` |
+| `make signoff` | Every stage and view, then `signoff`, the own checks and their runs on bad inputs |
+| `make own-checks` | Power ratios, gated flops, SLVT share, utilization and M7, reset, scan and gating simulations |
+| `make picture-STAGE` | A picture of `build/flow/STAGE.odb` |
 | `python3 model/make_cases.py` | Writes the test cases in `tests/cases/` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
@@ -64,7 +113,7 @@ committed files. A stage reruns when the content of its inputs changes.
 Tools the project needs: the `signoff` command (the sign-off of record),
 OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),
 Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy,
-GNU make.
+Tcl, GNU make.
 
 ## Documents
 
