@@ -64,3 +64,13 @@ Runs
      - 0
      - 32,713
      - r05_route_eco_signoff.rst
+   * - r06
+     - d020f8f (RTL 2b16b8a)
+     - clean ``make signoff`` (PASS)
+     - +25.3 (SS, sign-off)
+     - 0
+     - +9.5 (FF, sign-off)
+     - 0
+     - 0
+     - 32,713
+     - r06_clean_rebuild.rst

@@ -20,10 +20,11 @@ The routed block passes the whole sign-off: `signoff run
 signoff/keyer.toml` gave **SIGNOFF PASS** (28 checks passed; frozen,
 antenna, rebuilt, levels, faults and record not applicable) on the build
 of run r05, made stage by stage from the flow of commit 8bfaa7d, and every
-own check passed on the same build. `signoff/pending` is empty.
+own check passed on the same build. Nothing is missed, so there is no
+`signoff/pending`.
 
-The rebuild from a clean checkout by `make signoff`, which is what signs
-the block off, is recorded below under "Clean rebuild".
+The rebuild from a clean checkout by `make signoff` gave the same verdict
+and figures (run r06, below), so the block is signed off at commit d020f8f.
 
 **RTL freeze** is declared at commit 2b16b8a, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
@@ -69,9 +70,16 @@ each memory in power and IR drop.
 
 ## Clean rebuild
 
-`make signoff` from a clean clone of commit d020f8f (the same RTL, with the
-clock-tree and global-route stages now connecting their repair buffers'
-supplies) is running; its verdict is not yet recorded.
+`make signoff` ran on a fresh clone of commit d020f8f with an empty build
+folder (run r06). That commit has the same RTL and differs from r05's flow
+only in that the clock-tree and global-route stages connect their repair
+buffers' supplies. It rebuilt every stage to GDS and the views, and
+`signoff` gave **SIGNOFF PASS** (28 checks passed). Every recorded figure
+was within 2% of `runs/signoff.csv` (record, 20 of 20), and setup, hold,
+power, area and wire length came out equal to r05's. The lock check was not
+applicable in the clone. In r05 it passed. The own checks then passed on the
+rebuilt block with the same figures (idle 9.9%, partial load 55.1%), each of
+them failed on its bad input, and `make signoff` ended without error.
 
 ## What is closed and what is open
 
