@@ -227,6 +227,11 @@ trial synthesis put the step from 9 to 13 taps at about 6,000 cells, so the
 largest allowed filter comes nearest the plan. K stays 15 clocks below the
 limit of 64.
 
+The first estimate of 50,000 placed cells is therefore not reached, and the
+planned size is corrected to about 37,500 placed cells: run r05 placed
+37,504 cells at HTAPS = 13 from 33,956 synthesized ones. The block is
+neither padded nor cut to meet the old estimate.
+
 The line-memory controller owns the frame timing. It counts W and P, counts
 lines against LINES, and generates for each stage a line valid at that
 stage's fixed offset from the SOL, W cycles long and extended by the stage's
