@@ -125,7 +125,10 @@ the fix. A second reading of the plan added the cases S1 to S3.
        term in its enable, and the minimum reset length covers the
        synchronizer and that term.
      - Gate-level simulation from random and all-ones start states; bench
-       run ``resets``; four-state reset simulation.
+       run ``resets``; faults ``enable_gate_without_reset`` and
+       ``keyer_gate_without_reset``. The four-state reset simulation does
+       not see a missing reset term, because Icarus treats an unknown gated
+       clock as an edge and the flops load their reset values anyway.
    * - S3
      - medium
      - The abstract obstructs the same M7 tracks that the top level has

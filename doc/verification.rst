@@ -157,6 +157,68 @@ The keyer is disabled throughout the idle run, so its line clock runs only
 during the reset and the second and third mutants have nothing to act on
 there.
 
+Faults
+------
+
+Each high-severity review case has a planted bug in ``tests/faults/``, and
+``signoff`` applies each patch to a copy of the project and expects the
+named item to fail. Every patch begins with "deliberate test bug" and is
+never applied to ``rtl/``. ``signoff run signoff/keyer.toml --only faults
+-j 3`` caught all nine in 19 minutes, most of it in the one fault that
+needs a synthesised netlist and a gate-level simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 34 26
+
+   * - Case
+     - Fault
+     - Bug
+     - Caught by
+   * - S1
+     - ``keyer_gate_without_busy``
+     - Busy flag dropped from the keyer-gate enable
+     - bench run ``violations``
+   * - S1
+     - ``early_sof_not_cut``
+     - An early SOF no longer cuts the output stage
+     - bench run ``violations``
+   * - S2
+     - ``enable_gate_without_reset``
+     - Reset term dropped from the active-ENABLE gate
+     - bench run ``resets``
+   * - S2
+     - ``keyer_gate_without_reset``
+     - Registered reset term dropped from the keyer-gate enable
+     - gate-level simulation ``resets`` from random starts
+   * - R5
+     - ``key_rounding_wraps``
+     - No saturation at 1023, so 1024 wraps to 0
+     - bench run ``frames``
+   * - R1
+     - ``horizontal_window_without_look_ahead``
+     - The horizontal window loses its look-ahead at line ends
+     - bench run ``frames``
+   * - R2
+     - ``erode_gate_on_unit_enable``
+     - The erode row gate also follows the unit's own enable
+     - bench run ``enables``
+   * - R3
+     - ``sof_flags_behind_keyer_gate``
+     - The SOF flags are clocked behind the keyer gate
+     - bench run ``enables``
+   * - R4
+     - ``settings_without_load_gates``
+     - Staging and active settings loaded by an enable, not a gate
+     - ``make check-gated`` on the synthesised netlist (87.8% gated)
+
+Three edits that no test sees were found while the faults were written:
+one cycle less of the erode window or of the horizontal key window, and
+the output flags moved behind the port gate. By reading the RTL each of
+them is harmless (the last cycle of each window is never used), but this
+is not proven. The R1 look-ahead is caught by run ``frames`` and six
+others, not by ``workload``.
+
 Own checks
 ----------
 
@@ -186,7 +248,10 @@ each has a ``make check-NAME-fails`` target that runs it on a bad input from
        signal wire, via or pin on tracks 0 to 63 of any group of 192.
    * - check-reset
      - Four-state Icarus simulation from an all-X start: no control output
-       is unknown after both resets at their minimum lengths.
+       is unknown after both resets at their minimum lengths. It does not
+       see a gate enable without its reset term, because Icarus treats an
+       unknown gated clock as an edge. The gate-level simulation from
+       random starts does (fault ``keyer_gate_without_reset``).
    * - check-scan
      - Shift simulation through each of the eight chains of the stitched
        netlist.

@@ -91,3 +91,55 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Planted bugs of the high-severity review cases
+[[fault]]
+name = "keyer_gate_without_busy"
+patch = "tests/faults/keyer_gate_without_busy.patch"
+fails = "bench:run/test=violations"
+
+[[fault]]
+name = "early_sof_not_cut"
+patch = "tests/faults/early_sof_not_cut.patch"
+fails = "bench:run/test=violations"
+
+[[fault]]
+name = "enable_gate_without_reset"
+patch = "tests/faults/enable_gate_without_reset.patch"
+fails = "bench:run/test=resets"
+
+# The RTL bench starts from zeros, and the four-state check takes an unknown
+# gated clock as an edge, so only a random start of the netlist shows this one.
+[[fault]]
+name = "keyer_gate_without_reset"
+patch = "tests/faults/keyer_gate_without_reset.patch"
+build = "make synth THREADS=1"
+fails = "gatesim:synth/test=resets"
+
+[[fault]]
+name = "key_rounding_wraps"
+patch = "tests/faults/key_rounding_wraps.patch"
+fails = "bench:run/test=frames"
+
+[[fault]]
+name = "horizontal_window_without_look_ahead"
+patch = "tests/faults/horizontal_window_without_look_ahead.patch"
+fails = "bench:run/test=frames"
+
+[[fault]]
+name = "erode_gate_on_unit_enable"
+patch = "tests/faults/erode_gate_on_unit_enable.patch"
+fails = "bench:run/test=enables"
+
+[[fault]]
+name = "sof_flags_behind_keyer_gate"
+patch = "tests/faults/sof_flags_behind_keyer_gate.patch"
+fails = "bench:run/test=enables"
+
+[[fault]]
+name = "settings_without_load_gates"
+patch = "tests/faults/settings_without_load_gates.patch"
+build = "make synth THREADS=1"
+command = "make check-gated CHECK_NETLIST=build/flow/1_synth.v"
+says = "of flops gated, below 90%"
+needs = ["build/flow/1_synth.v"]
