@@ -154,6 +154,36 @@ clock_tree_synthesis \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Delay buffers
+# The builder balances the gated branches with chains of its root buffer,
+# 98 of them in r05, which drew 1.15 mW at full load and over half of the
+# idle power. Inside a chain a stage drives only the next one, and a BUFx4
+# of the same threshold gives about the same delay there at both corners
+# (318 against 311 ps at SS, 185 against 189 at FF, over the chain of 13)
+# for a fifth of the power. The regular-threshold BUFx2 matched at SS but
+# was 32 ps faster at FF, which would skew the chains against the rest of
+# the tree at the fast corner. A chain's last stage and its taps keep the
+# root buffer for their loads.
+proc drives_only_delay_buffer {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]
+        }
+    }
+    return [expr {[llength $loads] == 1 && [string match delaybuf_* [lindex $loads 0]]}]
+}
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_stages 0
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]] && [drives_only_delay_buffer $inst]} {
+        $inst swapMaster $delay_master
+        incr delay_stages
+    }
+}
+puts "delay buffers: $delay_stages inner stages set to [$delay_master getName]"
+
 # Clock slew
 # Sign-off allows 60 ps at the typical corner. The tree is built to 55 ps at
 # the slow one.
