@@ -85,6 +85,14 @@ regsub -all "\n    LAYER $reserved_layer ;\n(     RECT \[^\n\]*\n)*" $lef "\n" l
 if {![regsub "(\n  OBS\n)" $lef "\\1$obstruction" lef]} {
     regsub "(\nEND keyer\n)" $lef "\n  OBS\n${obstruction}  END\\1" lef
 }
+
+# Orientations
+# Besides R0, only a mirror about the x axis (MX) keeps the block on the top
+# level's track grid, so the macro allows that flip and no other.
+if {![regsub {(\n  SIZE [^\n]*;\n)(  SYMMETRY [^\n]*;\n)?} $lef "\\1  SYMMETRY X ;\n" lef]} {
+    error "$flow_dir/keyer_abstract.lef has no SIZE line"
+}
+
 set file [open $views_dir/keyer.lef w]
 puts -nonewline $file $lef
 close $file

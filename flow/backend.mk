@@ -108,6 +108,55 @@ test-abstract-check:
 	$(call expect_failure,$(PYTHON_EXE) scripts/check_abstract.py tests/cases/abstract_m7_covered.lef,abstract_m7_covered,reserved track 0 )
 	$(call expect_failure,$(PYTHON_EXE) scripts/check_abstract.py tests/cases/abstract_m7_open.lef,abstract_m7_open,track 191 )
 
+# Hand-off views at a one-instance top level
+# Run after make views. The block is timed first at each corner, because the
+# top level takes the clock arrival at the reference registers from it.
+VIEWS_CHECK_DIR ?= build/views-check
+VIEWS_CHECK_OPENROAD := openroad -no_init -exit -threads 2
+
+define views_check
+FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEWS_CHECK_DIR) VIEW_CORNER=$(1) CHECK_SIDE=$(2) $(VIEWS_CHECK_OPENROAD) scripts/check_views.tcl
+endef
+
+.PHONY: check-views check-views-fails
+
+check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    rm -f $(VIEWS_CHECK_DIR)/block_$$corner.txt $(VIEWS_CHECK_DIR)/views_$$corner.rpt; \
+	    echo "views check at $$corner"; \
+	    if ! $(call views_check,$$corner,block) > $(VIEWS_CHECK_DIR)/block_$$corner.log 2>&1; then \
+	        tail -n 5 $(VIEWS_CHECK_DIR)/block_$$corner.log; status=1; continue; \
+	    fi; \
+	    $(call views_check,$$corner,top) > $(VIEWS_CHECK_DIR)/top_$$corner.log 2>&1; \
+	    if [ -f $(VIEWS_CHECK_DIR)/views_$$corner.rpt ]; then cat $(VIEWS_CHECK_DIR)/views_$$corner.rpt; \
+	    else tail -n 5 $(VIEWS_CHECK_DIR)/top_$$corner.log; fi; \
+	    test "$$(tail -n 1 $(VIEWS_CHECK_DIR)/views_$$corner.rpt 2>/dev/null)" = PASS || status=1; \
+	done; \
+	exit $$status
+
+# Bad input: the FF view with the kout_sof clock-to-output arc 20 ps late
+# The fidelity comparison must fail on kout_* setup, and the same row must
+# pass on the view as written, so the failure comes from the edit alone.
+check-views-fails:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -f $(VIEWS_CHECK_DIR)/views_fails.rpt $(VIEWS_CHECK_DIR)/views_fails_good.rpt
+	awk '/^    pin\(/ {pin = /"kout_sof"/} pin && /cell_(rise|fall)\(/ {arc = 1} \
+	    arc && /values\(/ {split($$0, part, "\""); count = split(part[2], value, ","); text = ""; \
+	        for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") sprintf("%.5f", value[i] + 20); \
+	        sub(/"[^"]*"/, "\"" text "\""); arc = 0} \
+	    {print}' $(VIEWS_DIR)/keyer_FF.lib > $(VIEWS_CHECK_DIR)/keyer_FF_late_kout_sof.lib
+	@! cmp -s $(VIEWS_DIR)/keyer_FF.lib $(VIEWS_CHECK_DIR)/keyer_FF_late_kout_sof.lib || { echo "views_fails: the Liberty is unchanged"; exit 1; }
+	$(call views_check,FF,block) > $(VIEWS_CHECK_DIR)/block_FF.log 2>&1
+	@CHECK_REPORT=$(VIEWS_CHECK_DIR)/views_fails_good.rpt $(call views_check,FF,top) > $(VIEWS_CHECK_DIR)/views_fails_good.log 2>&1 || true
+	@grep -Eq '^kout_\* +out +setup .* pass$$' $(VIEWS_CHECK_DIR)/views_fails_good.rpt || { echo "views_fails: kout_* setup does not pass on the view as written"; cat $(VIEWS_CHECK_DIR)/views_fails_good.log; exit 1; }
+	@if CHECK_LIBERTY=$(VIEWS_CHECK_DIR)/keyer_FF_late_kout_sof.lib CHECK_REPORT=$(VIEWS_CHECK_DIR)/views_fails.rpt \
+	    $(call views_check,FF,top) > $(VIEWS_CHECK_DIR)/views_fails.log 2>&1; then echo "views_fails: the check passed a bad input"; exit 1; fi
+	@grep -Eq '^kout_\* +out +setup .* FAIL$$' $(VIEWS_CHECK_DIR)/views_fails.rpt && grep -q '^failure: fidelity kout_\* out setup at FF' $(VIEWS_CHECK_DIR)/views_fails.rpt || \
+	    { echo "views_fails: failed, but not on kout_* setup in the fidelity comparison"; cat $(VIEWS_CHECK_DIR)/views_fails.log; exit 1; }
+	@echo "views_fails: kout_* setup passes on the view as written and fails with the late arc"
+
 # Layout picture for the run records
 picture-%: $(FLOW_DIR)/%.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=$(FLOW_DIR)/$*.png openroad -no_init -exit scripts/layout_picture.tcl

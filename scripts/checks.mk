@@ -13,7 +13,7 @@ SCAN_CUT_CHAIN ?= 3
 .PHONY: own-checks-fail check-power-fails check-gated-fails check-slvt-fails check-utilization-fails
 .PHONY: check-reset-fails check-scan-fails check-gating-fails
 
-own-checks: check-power check-gated check-slvt check-utilization check-reset check-scan check-gating
+own-checks: check-power check-gated check-slvt check-utilization check-reset check-scan check-gating check-views
 
 # Each report ends in PASS or FAIL, and a report that is missing or cut short fails.
 define checks_verdict
@@ -86,7 +86,7 @@ define checks_expect_failure
 endef
 
 own-checks-fail: check-power-fails check-gated-fails check-slvt-fails check-utilization-fails check-reset-fails check-scan-fails \
-    check-gating-fails test-abstract-check
+    check-gating-fails test-abstract-check check-views-fails
 
 check-power-fails:
 	@mkdir -p $(CHECKS_DIR)
@@ -126,3 +126,34 @@ check-gating-fails:
 	sed -i -f tests/cases/gating_keyer_enable_stuck.sed $(GATING_BAD_RTL)/line_control.v
 	@! cmp -s rtl/line_control.v $(GATING_BAD_RTL)/line_control.v || { echo "gating_fails: the sed script changed nothing"; exit 1; }
 	$(call checks_expect_failure,scripts/check_gating.sh gating_fails $(GATING_BAD_RTL),gating_fails,violations of keyer_clock)
+
+# Hand-off figures
+# The tables of doc/integration.rst and the power report are written from a
+# build. HANDOFF_RUN and HANDOFF_COMMIT name the run that made that build,
+# and HANDOFF_BUILD may point at a build kept elsewhere.
+HANDOFF_RUN ?= r06
+HANDOFF_COMMIT ?= d020f8f
+HANDOFF_BUILD ?= build
+HANDOFF_WORK ?= build/handoff
+HANDOFF_OPENROAD := openroad -no_init -exit -threads 1
+HANDOFF_SESSIONS := layout $(foreach corner,SS TT FF,$(foreach mode,func shift,$(corner)_$(mode)))
+
+.PHONY: handoff-figures
+
+handoff-figures: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(session).fig)
+	$(PYTHON_EXE) scripts/handoff_figures.py --build $(HANDOFF_BUILD) --work $(HANDOFF_WORK) \
+	    --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) --tables doc/integration_tables.rst --power doc/power_report.rst
+
+# Each session reads the build afresh, so a figure file never outlives its build.
+$(HANDOFF_WORK)/layout.fig: FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_PART=layout HANDOFF_OUTPUT=$@ $(HANDOFF_OPENROAD) scripts/handoff_figures.tcl \
+	    > $(@D)/layout.log 2>&1 || { tail -n 5 $(@D)/layout.log; exit 1; }
+
+$(HANDOFF_WORK)/%.fig: FORCE
+	@mkdir -p $(@D)
+	rm -f $@ $@.sdc
+	HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_PART=timing HANDOFF_CORNER=$(word 1,$(subst _, ,$*)) \
+	    HANDOFF_MODE=$(word 2,$(subst _, ,$*)) HANDOFF_OUTPUT=$@ $(HANDOFF_OPENROAD) scripts/handoff_figures.tcl \
+	    > $(@D)/$*.log 2>&1 || { tail -n 5 $(@D)/$*.log; exit 1; }
