@@ -113,9 +113,12 @@ ci:
 # Whole sign-off: every stage to GDS and the views, the sign-off command,
 # then the project's own checks and their runs on bad inputs. Every part
 # runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--release runs the sign-off with the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: views
 	status=0; \
-	signoff run signoff/keyer.toml -j $(THREADS) || status=1; \
+	signoff run signoff/keyer.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-fail || status=1; \
 	exit $$status

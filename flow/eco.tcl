@@ -14,10 +14,24 @@ proc footprint {inst} {
     return [list $cell [$inst getLocation] [$inst getOrient]]
 }
 
+# Worst slack of the constrained path ends, from a path search
+# The timer's incremental worst slack (worst_slack) can hold an unconstrained
+# end after many swaps. In r05 it read -1,465 ps at a scan flop's SE pin, the
+# arrival of the free scan_en, while every path group met, and a whole chunk
+# of swaps went back for nothing. The path search reports only constrained
+# ends.
+proc path_slack {min_max} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
 proc misses {} {
     return [list \
-        setup [worst_slack -max] \
-        hold [worst_slack -min] \
+        setup [path_slack max] \
+        hold [path_slack min] \
         slew [sta::max_slew_violation_count] \
         capacitance [sta::max_capacitance_violation_count]]
 }
@@ -94,7 +108,7 @@ proc recover_threshold {from to margin chunk} {
                 lappend swapped [list $inst $master]
             }
         }
-        for {set pass 0} {$pass < 5 && [worst_slack -max] < $margin} {incr pass} {
+        for {set pass 0} {$pass < 5 && [path_slack max] < $margin} {incr pass} {
             set still {}
             foreach entry $swapped {
                 lassign $entry inst master
@@ -106,7 +120,7 @@ proc recover_threshold {from to margin chunk} {
             }
             set swapped $still
         }
-        if {[worst_slack -max] < $margin} {
+        if {[path_slack max] < $margin} {
             foreach entry $swapped {
                 lassign $entry inst master
                 $inst swapMaster $master
@@ -115,7 +129,7 @@ proc recover_threshold {from to margin chunk} {
         }
         lappend kept {*}$swapped
         puts [format "threshold recovery %s to %s: %d of %d candidates, worst slack %.1f ps" \
-            $from $to [llength $kept] [expr {min($start + $chunk, [llength $candidates])}] [worst_slack -max]]
+            $from $to [llength $kept] [expr {min($start + $chunk, [llength $candidates])}] [path_slack max]]
     }
     return $kept
 }
@@ -161,11 +175,15 @@ proc restore_threshold {swapped slew_limit} {
 # much as the RVT one. Slow flavours are taken where the slow corner keeps
 # 25 ps of setup slack, which covers the gap to sign-off's own extraction.
 set threshold_margin 25.0
+puts "threshold recovery before: [misses]"
+report_power -corner slow
 set swapped [recover_threshold SL L $threshold_margin 1000]
 lappend swapped {*}[recover_threshold L R $threshold_margin 2000]
 # 320 ps is the libraries' max_transition.
 set swapped [restore_threshold $swapped 320.0]
 puts "threshold recovery: [llength $swapped] swaps kept"
+puts "threshold recovery after: [misses]"
+report_power -corner slow
 
 # Misses on extracted parasitics
 set before [misses]
@@ -260,6 +278,11 @@ if {!$clean} {
     global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
 
     # Route the changes
+    # The router takes no list of nets or region and passes over the whole
+    # die. Holding the other nets as special wires limited it to the changed
+    # ones, but it then found new access points around the held wires, left
+    # a short that it could not move at one of them, and its stored access
+    # no longer matched the guides for a second pass (run r07).
     detailed_route \
         -output_drc $flow_dir/5_3_eco_drc.rpt \
         -droute_end_iter 64 \
