@@ -170,6 +170,105 @@ proc restore_threshold {swapped slew_limit} {
     return $kept
 }
 
+# Clock arrival at a pin, in ps, as sign-off measures it
+proc clock_arrival {pin clock corner} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock $corner]} {
+        return ""
+    }
+    return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
+# Offset of a clock pin from its clock's mean arrival, the larger of the
+# two corners, signed
+proc mean_offset {pin clock} {
+    set worst 0.0
+    foreach corner {slow fast} {
+        set offset [expr {[clock_arrival $pin $clock $corner] - [mean_clock_arrival $clock $corner]}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+    return $worst
+}
+
+# A net below no clock gate: every driver up to the port is a buffer
+proc ungated {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
+# Reset synchronizers near the mean
+# Sign-off holds the registers on port paths within 47 ps of their clock's
+# mean arrival at every corner, and the reset synchronizers are among them.
+# The tree stage hangs the video and register ports' registers near the
+# mean, but the synchronizers sit on the ungated branch, whose delay chain
+# ends up to 50 ps late. A synchronizer flop more than 25 ps off moves its
+# clock pin to the ungated clock net, within 60 um, that brings it nearest
+# the mean. Up to six nets are tried, nearest guess first.
+proc center_reset_synchronizers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved {}
+    foreach {pattern clock} {u_pix_reset.u_sync.stage* clk_pix u_reg_reset.u_sync.stage* clk_reg} {
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} {
+                continue
+            }
+            set iterm [$inst findITerm CLK]
+            set pin [sta::find_pin [$iterm getName]]
+            set offset [mean_offset $pin $clock]
+            puts [format "reset synchronizer %s: %.1f ps from the mean" [$inst getName] $offset]
+            if {abs($offset) <= 25.0} {
+                continue
+            }
+            lassign [$iterm getAvgXY] -> x y
+            set mean [mean_clock_arrival $clock slow]
+            set candidates {}
+            foreach net [$block getNets] {
+                set driver [$net getFirstOutput]
+                if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![ungated $net]} {
+                    continue
+                }
+                lassign [$driver getAvgXY] -> driver_x driver_y
+                set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+                set arrival [clock_arrival [sta::find_pin [$driver getName]] $clock slow]
+                if {$distance > 60.0 || $arrival eq ""} {
+                    continue
+                }
+                lappend candidates [list [expr {abs($arrival + 0.25 * $distance - $mean)}] $net]
+            }
+            set old [$iterm getNet]
+            set best $old
+            set best_offset $offset
+            foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+                set net [lindex $candidate 1]
+                $iterm disconnect
+                $iterm connect $net
+                set trial [mean_offset $pin $clock]
+                puts [format "  on %s: %.1f ps" [$net getName] $trial]
+                if {abs($trial) < abs($best_offset)} {
+                    set best $net
+                    set best_offset $trial
+                }
+            }
+            $iterm disconnect
+            $iterm connect $best
+            if {abs($best_offset) > 25.0} {
+                error [format "no clock net brings %s within 25 ps of the mean (best %.1f ps)" [$inst getName] $best_offset]
+            }
+            lappend moved [$inst getName]
+        }
+    }
+    return $moved
+}
+
 # Leakage at SS is most of the idle load's power, and an SLVT cell leaks
 # about six times as much as its LVT twin, which leaks about seven times as
 # much as the RVT one. Slow flavours are taken where the slow corner keeps
@@ -185,33 +284,35 @@ puts "threshold recovery: [llength $swapped] swaps kept"
 puts "threshold recovery after: [misses]"
 report_power -corner slow
 
+# Placement and connections before the edits
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [footprint $inst]
+}
+set connections {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+}
+
+# Nets that the edits change are estimated from their placement, all
+# others keep their extracted parasitics.
+est::set_parasitics_src placement
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -start_incremental
+set moved [center_reset_synchronizers]
+
 # Misses on extracted parasitics
 set before [misses]
 puts "eco before: $before"
 dict with before {
-    set clean [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0}]
+    set clean [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $moved]}]
 }
 
 if {!$clean} {
-    # Placement and connections before the edits
-    set places {}
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [footprint $inst]
-    }
-    set connections {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-        }
-    }
-
     # Repair
-    # Nets that the repair changes are estimated from their placement,
-    # all others keep their extracted parasitics.
-    est::set_parasitics_src placement
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-    global_route -start_incremental
     dict with before {
         if {$slew > 0 || $capacitance > 0} {
             repair_design -verbose
