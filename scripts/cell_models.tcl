@@ -42,7 +42,7 @@ foreach file [concat $model_files [list $model_dir/empty.v]] {
     }
 }
 
-# Sequential models for Verilator
+# Sequential models for Verilator and the scan shift
 # The kit's flop and latch primitives update at once on the clock edge, where a
 # testbench that samples on the same edge then races them, so Verilator gets
 # plain nonblocking models of the scan flop, the flop and the clock gate instead.
