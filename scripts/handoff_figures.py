@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 import textwrap
@@ -288,6 +289,85 @@ def read_sdc(path):
     return delays, drivers, loads, bounds
 
 
+# Reports of make check-views, one a corner
+
+ARRIVAL_ROW = re.compile(r"(nominal|ocv) +(\w+) +(\S+?)( \(block at \w+\))? +(-?\d+\.\d) +(-?\d+\.\d)")
+SLACK = r"(none|[+-]\d+\.\d)"
+COMPARE_ROW = SLACK.join([r"(\S+) +(in|out) +(setup|hold) +(\S+) +", r" +(\S+) +", r" +(-|[+-]\d+\.\d) +(.+)"])
+FIDELITY_ROW = re.compile(COMPARE_ROW.replace("(.+)", r"(pass|FAIL|not judged)(?: \(block at latest arrival\))?"))
+MARGIN_ROW = re.compile(COMPARE_ROW.replace("(.+)", r"(-|\d+\.\d)"))
+GAP_ROW = re.compile(r"(\S+) (in|out) +([+-]\d+\.\d) +([+-]\d+\.\d) +(-?\d+\.\d)  (\S+)")
+
+
+def report_rows(lines, path, title, header, pattern, end=""):
+    """Rows of one table of a views report, from its title line to the end line."""
+    starts = [index for index, line in enumerate(lines) if re.fullmatch(title, line)]
+    if len(starts) != 1:
+        raise Unread(f"{path}: {len(starts)} lines match '{title}', one expected")
+    start = starts[0]
+    if start + 1 >= len(lines) or not lines[start + 1].split()[:1] == [header]:
+        raise Unread(f"{path}:{start + 2}: no column header under '{lines[start]}'")
+    rows = []
+    for number in range(start + 2, len(lines)):
+        line = lines[number]
+        if line == end or (end and line.startswith(end)):
+            return lines[start], rows
+        found = pattern.fullmatch(line.strip())
+        if not found:
+            raise Unread(f"{path}:{number + 1}: unread line: {line}")
+        rows.append(found.groups())
+    raise Unread(f"{path}: the table under '{lines[start]}' is cut short")
+
+
+def read_views_report(path, corner, views, build):
+    lines = open(need(path)).read().splitlines()
+    if len(lines) < 3 or lines[0] != f"Hand-off views against the routed block at {corner}":
+        raise Unread(f"{path}: not a views report of {corner}")
+    found_views = re.fullmatch(r"views: (\S+) \(Liberty (\S+)\)", lines[1])
+    found_block = re.fullmatch(r"block: (\S+) with 6_final\.spef", lines[2])
+    if not found_views or not found_block:
+        raise Unread(f"{path}: unread views or block line")
+    # The figures must come from the views and the block that the other tables describe.
+    if Path(found_views.group(1)).resolve() != views.resolve():
+        raise Unread(f"{path}: checked the views in {found_views.group(1)}, not in {views}")
+    if Path(found_views.group(2)).resolve() != (views / f"keyer_{corner}.lib").resolve():
+        raise Unread(f"{path}: checked {found_views.group(2)}, not {views / f'keyer_{corner}.lib'}")
+    if Path(found_block.group(1)).resolve() != (build / "flow" / "6_final.odb").resolve():
+        raise Unread(f"{path}: timed the block {found_block.group(1)}, not {build / 'flow' / '6_final.odb'}")
+
+    verdict = lines[-1]
+    failures = [line for line in lines if line.startswith("failure: ")]
+    if verdict not in ("PASS", "FAIL") or (verdict == "PASS") != (not failures):
+        raise Unread(f"{path} ends in no verdict, or its verdict disagrees with its failure lines")
+
+    _, arrivals = report_rows(lines, path, r"Clock arrival at the reference registers, ps", "analysis", ARRIVAL_ROW)
+    title, fidelity = report_rows(lines, path, r"Model fidelity: derates removed on both sides, top within [\d.]+ ps "
+                                  r"of the block", "group", FIDELITY_ROW)
+    tolerance = float(re.search(r"within ([\d.]+) ps", title).group(1))
+    _, gaps = report_rows(lines, path, r".*own hold slack is lower by the gap below, which the view cannot show:",
+                          "group", GAP_ROW)
+    _, margins = report_rows(lines, path, r"As the top level sees it: derates on both sides, top level against "
+                             r"the block \(no limit\)", "group", MARGIN_ROW, end="The top level must keep the last column")
+
+    keys = [row[:3] for row in fidelity]
+    if not keys or keys != [row[:3] for row in margins] or len(set(keys)) != len(keys):
+        raise Unread(f"{path}: the fidelity and margin tables do not list the same port groups once each")
+    if any(row[8] == "FAIL" for row in fidelity) and verdict != "FAIL":
+        raise Unread(f"{path}: a fidelity row fails, but the report passes")
+    return {"verdict": verdict, "tolerance": tolerance, "arrivals": arrivals, "fidelity": fidelity,
+            "gaps": gaps, "margins": margins, "failures": failures}
+
+
+def reference_pins(path):
+    pins = {}
+    for clock, pin in re.findall(r"-clock \[get_clocks \{(\w+)\}\][^\n]*-reference_pin \[get_pins \{(\S+)\}\]",
+                                 open(need(path)).read()):
+        pins.setdefault(clock, set()).add(pin)
+    if not pins or any(len(found) != 1 for found in pins.values()):
+        raise Unread(f"{path}: not one reference pin for each clock")
+    return {clock: found.pop() for clock, found in pins.items()}
+
+
 # Sections of the tables file
 
 def outline_part(die, symmetry, site, memories):
@@ -295,18 +375,44 @@ def outline_part(die, symmetry, site, memories):
         ["Size", f"{die[2] - die[0]:.2f} um x {die[3] - die[1]:.2f} um"],
         ["Origin", f"lower left corner at ({die[0]:.2f}, {die[1]:.2f})"],
         ["Class", "BLOCK"],
-        ["Symmetry in the abstract", symmetry or "none stated"],
+        ["Symmetry in the abstract", f"{symmetry or 'none stated'} ({', '.join(lef_orientations(symmetry))})"],
         ["Placement site of the cells", f"{site[0]}, {site[1]:.3f} um x {site[2]:.3f} um"],
         ["Memories", f"{len(memories)} x {memories[0][1]}, "
                      + ", ".join(sorted({memory[2] for memory in memories})) + " inside the block"],
     ]
-    if symmetry:
-        note = f"The abstract states SYMMETRY {symmetry}."
-    else:
-        note = ("The abstract states no SYMMETRY, so a tool that follows the LEF will only offer R0, "
-                "and an MX placement has to be given explicitly.")
-    lines = [f".. |symmetry_note| replace:: {note}", ""]
-    return part("outline", lines + table("", ["Item", "Value"], rows, [30, 70]))
+    return part("outline", table("", ["Item", "Value"], rows, [30, 70]))
+
+
+def lef_orientations(symmetry):
+    """Orientations that a placer may choose under the abstract's SYMMETRY."""
+    axes = set((symmetry or "").split())
+    if not axes <= {"X", "Y", "R90"}:
+        raise Unread(f"unknown SYMMETRY {symmetry}")
+    offered = ["R0"] + (["MX"] if "X" in axes else []) + (["MY"] if "Y" in axes else [])
+    if {"X", "Y"} <= axes:
+        offered.append("R180")
+    if "R90" in axes:
+        offered.append("the 90-degree turns")
+    return offered
+
+
+def listed(items):
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def symmetry_note(symmetry, allowed):
+    offered = lef_orientations(symmetry)
+    stated = f"The abstract states SYMMETRY {symmetry}" if symmetry else "The abstract states no SYMMETRY"
+    note = f"{stated}, so a placer that follows the LEF offers {listed(offered)}"
+    extra = [orientation for orientation in offered if orientation not in allowed]
+    missing = [orientation for orientation in allowed if orientation not in offered]
+    if not extra and not missing:
+        return note + ", which are exactly the orientations that keep the grid."
+    if extra:
+        note += f". {listed(extra)} must be excluded at the top level, because they leave the grid"
+    if missing:
+        note += f". {listed(missing)} must be given explicitly"
+    return note + "."
 
 
 def pins_part(rows):
@@ -326,10 +432,12 @@ def pins_part(rows):
     return part("pins", lines)
 
 
-def orientation_part(die, tracks, reserved, pins_by_layer):
-    rows = []
+def orientation_part(die, symmetry, tracks, reserved, pins_by_layer):
+    rows, allowed = [], []
     for orientation in ORIENTATIONS:
         bands, xs, ys, group, pitch4, pin_miss = placements(orientation, die, tracks, reserved, pins_by_layer)
+        if xs and ys:
+            allowed.append(orientation)
         if not bands:
             x_text = "none puts the reserved bands on the top's groups"
         elif not xs:
@@ -339,8 +447,9 @@ def orientation_part(die, tracks, reserved, pins_by_layer):
             x_text = f"{xs[0] / 1000:.3f} + k x {group / 1000:.3f}"
         y_text = f"{ys[0] / 1000:.3f} + k x {pitch4 / 1000:.3f}" if ys else "none"
         rows.append([orientation, x_text, y_text, "yes" if xs and ys else "no"])
-    lines = table("Orientations on the top-level grid", ["Orientation", "x of the lower left corner (um)",
-                  "y of the lower left corner (um)", "Allowed"], rows, [14, 46, 28, 12])
+    lines = [f".. |symmetry_note| replace:: {symmetry_note(symmetry, allowed)}", ""]
+    lines += table("Orientations on the top-level grid", ["Orientation", "x of the lower left corner (um)",
+                   "y of the lower left corner (um)", "Allowed"], rows, [14, 46, 28, 12])
     return part("orientations", lines)
 
 
@@ -416,8 +525,23 @@ def supply_part(pins, report):
     return part("supplies", lines)
 
 
+def tree_path_note(short_of_latest, beyond_earliest):
+    every = len(CORNERS) * 2
+    misses = []
+    for cases, text in ((short_of_latest, "the view's maximum lies below the latest register"),
+                        (beyond_earliest, "the view's minimum lies above the earliest register")):
+        if cases:
+            where = "for both clocks at every corner" if len(cases) == every else f"for {listed(cases)}"
+            misses.append(f"{text} {where}")
+    if not misses:
+        return ("They span the registers' arrivals, but the port budgets count from the mean, so the top level "
+                "should balance to the mean in this table.")
+    return (f"They don't span the registers' arrivals ({' and '.join(misses)}), so the top level should balance "
+            "to the mean in this table.")
+
+
 def clock_part(sessions, libraries):
-    rows = []
+    rows, short_of_latest, beyond_earliest = [], [], []
     for clock in ("clk_pix", "clk_reg"):
         for mode in MODES:
             for corner in CORNERS:
@@ -426,11 +550,19 @@ def clock_part(sessions, libraries):
                 if len(found) != 1:
                     raise Unread(f"{corner} {mode}: no register arrivals of {clock}")
                 count, earliest, mean, latest = found[0][1:]
-                view = libraries[corner][clock] if mode == "func" else ""
+                view = ""
+                if mode == "func":
+                    shortest, longest = libraries[corner][clock]
+                    view = f"{shortest:.1f} / {longest:.1f}"
+                    if longest < float(latest):
+                        short_of_latest.append(f"{clock} at {corner}")
+                    if shortest > float(earliest):
+                        beyond_earliest.append(f"{clock} at {corner}")
                 rows.append([f"``{clock}``", mode, corner, count, earliest, mean, latest, view])
     means = {(row[0], row[1], row[2]): row[5] for row in rows}
     lines = [f".. |clk_pix_mean_ss| replace:: {means[('``clk_pix``', 'func', 'SS')]} ps",
-             f".. |clk_reg_mean_ss| replace:: {means[('``clk_reg``', 'func', 'SS')]} ps", ""]
+             f".. |clk_reg_mean_ss| replace:: {means[('``clk_reg``', 'func', 'SS')]} ps",
+             f".. |tree_path_note| replace:: {tree_path_note(short_of_latest, beyond_earliest)}", ""]
     lines += table("Insertion delay to the register clock pins, ps",
                   ["Clock", "Mode", "Corner", "Registers", "Earliest", "Mean", "Latest", "Timing view, min / max clock tree path"],
                   rows, [12, 8, 8, 11, 11, 11, 11, 28])
@@ -503,6 +635,69 @@ def port_part(sessions):
     environment += [[f"load on {len(ports)} outputs", f"{load:g} fF", join_names(ports)] for load, ports in load_groups.items()]
     lines += table("Drivers and loads in the timing", ["Item", "Value", "Ports"], environment, [18, 30, 52])
     return part("ports", lines)
+
+
+def views_parts(reports, references):
+    tolerances = {report["tolerance"] for report in reports.values()}
+    if len(tolerances) != 1:
+        raise Unread("the views reports use different tolerances")
+
+    reference_rows = [[f"``{clock}``", f"``{pin}``"] for clock, pin in sorted(references.items())]
+    arrivals = table("Budget reference registers in keyer.sdc", ["Clock", "Register clock pin"], reference_rows, [20, 80])
+    arrival_rows = []
+    for clock in sorted(references):
+        for corner in CORNERS:
+            found = {analysis: (early, late) for analysis, row_clock, pin, extra, early, late
+                     in reports[corner]["arrivals"] if row_clock == clock and pin == references[clock] and not extra}
+            if set(found) != {"nominal", "ocv"}:
+                raise Unread(f"views_{corner}.rpt: no arrivals at {references[clock]}")
+            arrival_rows.append([f"``{clock}``", corner, *found["nominal"], *found["ocv"]])
+    arrivals += table("Clock arrival at the budget reference registers, ps",
+                      ["Clock", "Corner", "Early", "Late", "Early, derated", "Late, derated"], arrival_rows,
+                      [16, 12, 18, 18, 18, 18])
+
+    fidelity_rows, verdicts = [], []
+    for corner in CORNERS:
+        report = reports[corner]
+        judged = [row for row in report["fidelity"] if row[8] != "not judged" and row[7] != "-"]
+        if not judged:
+            raise Unread(f"views_{corner}.rpt: no row of the fidelity table was compared")
+        worst = max(judged, key=lambda row: abs(float(row[7])))
+        skipped = [f"``{row[0]}`` {row[1]} {row[2]}" for row in report["fidelity"] if row[8] == "not judged"]
+        result = "FAIL" if any(row[8] == "FAIL" for row in report["fidelity"]) else "PASS"
+        fidelity_rows.append([corner, len(judged), worst[7], f"``{worst[0]}`` {worst[1]} {worst[2]}",
+                              ", ".join(skipped) or "none", result, report["verdict"]])
+        verdicts.append(report["verdict"])
+    fidelity = table("Model fidelity at the one-instance top level, derates removed",
+                     ["Corner", "Rows compared", "Worst difference (ps)", "Worst at", "Not judged", "Fidelity",
+                      "check-views"], fidelity_rows, [9, 11, 13, 20, 19, 11, 17])
+
+    gaps = [(float(row[4]), row[0], corner) for corner in CORNERS for row in reports[corner]["gaps"]]
+    if not gaps:
+        raise Unread("the views reports give no output hold gap")
+    gap, group, corner = max(gaps)
+    substitutions = [f".. |views_tolerance| replace:: {tolerances.pop():.1f} ps",
+                     f".. |views_verdict| replace:: {'PASS' if set(verdicts) == {'PASS'} else 'FAIL'}",
+                     f".. |output_hold_gap| replace:: {gap:.1f} ps (``{group}`` at {corner})", ""]
+
+    groups = [list(dict.fromkeys(row[:2] for row in reports[corner]["margins"])) for corner in CORNERS]
+    if any(found != groups[0] for found in groups):
+        raise Unread("the views reports list different port groups")
+    margin_of = {(corner, *row[:3]): row[8] for corner in CORNERS for row in reports[corner]["margins"]}
+    margin_rows = []
+    for group, direction in groups[0]:
+        cells = []
+        for check in ("setup", "hold"):
+            for corner in CORNERS:
+                if (corner, group, direction, check) not in margin_of:
+                    raise Unread(f"views_{corner}.rpt: no {check} margin of {group} {direction}")
+                value = margin_of[(corner, group, direction, check)]
+                cells.append("no path" if value == "-" else value)
+        margin_rows.append([f"``{group}``", direction, *cells])
+    margins = table("Margins the top level must keep on the views, derates on both sides, ps",
+                    ["Ports", "Dir", "Setup SS", "Setup TT", "Setup FF", "Hold SS", "Hold TT", "Hold FF"],
+                    margin_rows, [14, 8, 13, 13, 13, 13, 13, 13])
+    return part("references", substitutions + arrivals) + part("fidelity", fidelity) + part("margins", margins)
 
 
 def scan_part(sessions, build):
@@ -712,12 +907,18 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--tables", required=True)
     parser.add_argument("--power", required=True)
+    parser.add_argument("--views", default=os.environ.get("HANDOFF_VIEWS"),
+                        help="folder of the hand-off views (HANDOFF_VIEWS, default BUILD/views)")
+    parser.add_argument("--views-check", default=os.environ.get("HANDOFF_VIEWS_CHECK"),
+                        help="folder of the make check-views reports (HANDOFF_VIEWS_CHECK, default BUILD/views-check)")
     arguments = parser.parse_args()
     build, work = Path(arguments.build), Path(arguments.work)
+    views = Path(arguments.views) if arguments.views else build / "views"
+    views_check = Path(arguments.views_check) if arguments.views_check else build / "views-check"
     source = f"the build of run {arguments.run} (commit {arguments.commit})"
 
     try:
-        size, symmetry, pins, obstructions = read_lef(build / "views" / "keyer.lef")
+        size, symmetry, pins, obstructions = read_lef(views / "keyer.lef")
         layout = read_figures(work / "layout.fig")
         die = [float(value) for value in take(layout, "die")[0]]
         if (die[2] - die[0], die[3] - die[1]) != size:
@@ -744,14 +945,18 @@ def main():
 
         libraries = {}
         for corner in CORNERS:
-            text = open(need(build / "views" / f"keyer_{corner}.lib")).read()
+            text = open(need(views / f"keyer_{corner}.lib")).read()
             libraries[corner] = {}
             for clock in ("clk_pix", "clk_reg"):
                 found = re.search(rf'pin\("{clock}"\) \{{.*?min_clock_tree_path;\s*cell_rise\(scalar\) \{{\s*values\("([\d.]+)"\);'
                                   rf'.*?max_clock_tree_path;\s*cell_rise\(scalar\) \{{\s*values\("([\d.]+)"\);', text, re.S)
                 if not found:
                     raise Unread(f"keyer_{corner}.lib: no clock tree path of {clock}")
-                libraries[corner][clock] = f"{float(found.group(1)):.1f} / {float(found.group(2)):.1f}"
+                libraries[corner][clock] = (float(found.group(1)), float(found.group(2)))
+
+        views_reports = {corner: read_views_report(views_check / f"views_{corner}.rpt", corner, views, build)
+                         for corner in CORNERS}
+        references = reference_pins(views / "keyer.sdc")
 
         report = json.load(open(need(build / "signoff" / "keyer" / "report.json")))
         limits = tomllib.load(open(need(Path("signoff/keyer.limits.toml")), "rb"))
@@ -766,11 +971,12 @@ def main():
                   f".. |signoff_verdict| replace:: {report['verdict'].upper()}", ""]
         tables += outline_part(die, symmetry, site, memories)
         tables += pins_part(rows)
-        tables += orientation_part(die, tracks, reserved, pins_by_layer)
+        tables += orientation_part(die, symmetry, tracks, reserved, pins_by_layer)
         tables += m7_part(die, tracks, reserved, obstructions)
         tables += supply_part(pins, report)
         tables += clock_part(sessions, libraries)
         tables += port_part(sessions)
+        tables += views_parts(views_reports, references)
         tables += scan_part(sessions, build)
         tables += weakness_part(report)
         power = power_report(build, report, limits, source)
