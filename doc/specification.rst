@@ -344,6 +344,15 @@ reset; data registers have no reset. In ``test_mode`` the reset
 synchronizers are bypassed from the port, and in scan shift the gates'
 test enables follow ``scan_en``.
 
+The tree builder balances the branches with fewer gate levels against the
+deepest ones with chains of delay buffers, up to 18 in series ahead of the
+ungated registers and the settings and status gates. Every depth launches
+into every other (the r05 tree, measured in run r07, had 468 end points
+from one-gate registers into three-gate ones), so the balance is kept.
+Inside a chain each stage drives only the next, and those stages are BUFx4
+cells, which have the root buffer's delay at SS and FF for a fifth of its
+power.
+
 The line-activity gate stops the datapath's part of the tree in horizontal
 blanking, which is most of the difference between partial and full load
 (run r03 found 2.06 mW of clock power that did not follow the video before

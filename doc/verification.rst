@@ -272,8 +272,18 @@ each has a ``make check-NAME-fails`` target that runs it on a bad input from
        obstructed over the full height. It runs as the abstract is written,
        and ``make test-abstract-check`` runs it on a correct abstract and on
        two bad ones (a reserved track covered, an own track left open).
+   * - check-views
+     - The LEF and each corner's Liberty at a one-instance top level,
+       against the routed block timed flat: every port group within 5 ps
+       with derates off on both sides (output hold against the late
+       clock-to-output the view holds, reset bounds not judged), and the
+       margins the top level must keep with derates on. ``make
+       check-views-fails`` makes one clock-to-output arc 20 ps late.
 
-Results of the whole run r05 (``runs/r05_route_eco_signoff.rst``): every
-check passed, with idle at 9.9% and partial load at 55.1% of full load,
-98.9% of flops gated and 0.3% SLVT cells. ``make own-checks-fail`` saw each
-check fail on its bad input.
+Results of run r08 (``runs/r08_eco_reset_synchronizers.rst``): every
+check passed, with idle at 6.3% and partial load at 52.3% of full load,
+98.9% of flops gated, 0.3% SLVT cells and the views within 5 ps of the
+block at every corner. ``make own-checks-fail`` saw each check fail on its
+bad input. The scan shift first failed there on one chain, because the
+kit's flop primitives raced a neighbour clocked through fewer zero-delay
+buffers; it now runs the nonblocking flop models.

@@ -74,3 +74,23 @@ Runs
      - 0
      - 32,713
      - r06_clean_rebuild.rst
+   * - r07
+     - 3e85f46 (RTL 2b16b8a)
+     - clock tree with BUFx4 delay stages to GDS, whole sign-off (FAIL, port skew)
+     - +25.5 (SS, sign-off)
+     - 0
+     - +0.4 (FF, sign-off)
+     - 0
+     - 0
+     - 32,682
+     - r07_closure.rst
+   * - r08
+     - 8225225 (RTL 2b16b8a)
+     - ECO on r07's route, whole sign-off (PASS), own checks
+     - +25.5 (SS, sign-off)
+     - 0
+     - +0.4 (FF, sign-off)
+     - 0
+     - 0
+     - 32,682
+     - r08_eco_reset_synchronizers.rst
