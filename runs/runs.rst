@@ -94,3 +94,13 @@ Runs
      - 0
      - 32,682
      - r08_eco_reset_synchronizers.rst
+   * - r09
+     - d3b25d4 (RTL 2b16b8a)
+     - clean ``make signoff`` with ``--release`` (PASS), release 1.0
+     - +25.5 (SS, sign-off)
+     - 0
+     - +0.4 (FF, sign-off)
+     - 0
+     - 0
+     - 32,682
+     - r09_release.rst

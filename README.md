@@ -23,10 +23,15 @@ run r08, flow of commit 8225225, and every own check passed on the same
 build. Nothing is missed, so there is no `signoff/pending`. The figures
 below come from r08 unless a row names another run.
 
-The rebuild of commit 8225225 from a clean checkout by `make signoff` with
-the release bars (run r09) had not finished when this README was written;
-it is reported in `runs/runs.rst` once it has, and release 1.0 is named
-only on its verdict.
+**Release 1.0** is commit d3b25d4. A fresh clone ran `make signoff
+SIGNOFF_FLAGS=--release` (run r09), with an empty build folder and HOME,
+and it gave **SIGNOFF PASS** with the release bars. It rebuilt the block
+with r08's figures exactly (record 20 of 20), and the own checks passed
+with the same figures. The clone began at commit 3e85f46 and was
+fast-forwarded to 8225225 before its detailed route (only `flow/eco.tcl`
+changed among the flow's inputs) and to d3b25d4 before its sign-off run
+(check scripts, documents and records only), as `runs/r09_release.rst`
+describes.
 
 **RTL freeze** is declared at commit 2b16b8a, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
@@ -110,13 +115,12 @@ Closed:
   - the reset synchronizers are brought to the mean in the ECO;
 - the hand-off: integration notes, power report at the three loads, the
   views check, and nine faults for the high-severity review cases;
-- the whole sign-off run (PASS) and every own check, each seen to fail on
-  its bad input.
+- the whole sign-off run (PASS, r08) and every own check, each seen to fail
+  on its bad input;
+- the clean rebuild with the release bars (PASS, r09) and release 1.0.
 
 Open:
 
-- The clean rebuild with the release bars (run r09) and the release 1.0
-  that rests on it.
 - The ECO's detailed route still passes over the whole die (26 minutes for
   82 nets in r08). The router takes no net list or region, and holding the
   other nets as special wires routed only the changed ones in a probe
