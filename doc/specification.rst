@@ -455,3 +455,10 @@ registers and SOF logic, the register domain, the synchronizers and leakage
 draw power. Partial load (UHD 60p, 47% of clocks valid) may be at most 60%
 of full load, so the stage gates follow the valids closely. SLVT cells may
 be at most 28% of all cells; they go only where a path needs them.
+
+The standard cells may draw at most 8.5 mW at full load at SS, as
+``make check-power`` measures it from the workload on the routed and
+extracted block (memories apart). This is our own ceiling, not a locked
+limit. The switcher carries 16 keyers, and in release 1.0 the clock network
+drew over half of the keyer's standard-cell power (5.46 of 10.09 mW in
+run r08), so the tree is held to what its loads need.

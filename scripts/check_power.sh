@@ -2,8 +2,9 @@
 # Power ratios of the keyer at full load, partial load and idle, from gate-level activity
 set -u -o pipefail
 
-work=build/checks/power
-report=build/checks/power.rpt
+work=${POWER_WORK:-build/checks/power}
+report=${POWER_REPORT:-build/checks/power.rpt}
+handoff=${POWER_HANDOFF:-build/views/power_report.txt}
 mkdir -p "$work"
 rm -f "$report" "$work"/*.fig "$work"/*.saif "$work"/*.log
 
@@ -14,7 +15,7 @@ fail() {
 }
 
 # Netlist, cell models and the corrected memory model
-openroad -no_init -exit -threads 2 scripts/write_netlist.tcl > "$work/netlist.log" 2>&1 \
+POWER_WORK=$work openroad -no_init -exit -threads 2 scripts/write_netlist.tcl > "$work/netlist.log" 2>&1 \
     || fail "no netlist, see $work/netlist.log"
 tclsh scripts/cell_models.tcl -verilator "$work/cells.v" "$work/netlist.v" > "$work/models.log" 2>&1 \
     || fail "cell models, see $work/models.log"
@@ -70,4 +71,4 @@ wait $partial || errors="$errors $(cat "$work/partial.status")"
 wait $idle || errors="$errors $(cat "$work/idle.status")"
 [ -z "$errors" ] || fail "$errors"
 
-tclsh scripts/check_power.tcl "$report" build/views/power_report.txt "$work"/full.fig "$work"/partial.fig "$work"/idle.fig
+tclsh scripts/check_power.tcl "$report" "$handoff" "$work"/full.fig "$work"/partial.fig "$work"/idle.fig

@@ -13,6 +13,7 @@ set numbers {internal_mw switching_mw leakage_mw total_mw memory_liberty_mw anno
 set texts {netlist thresholds parasitics saif window_ns}
 set idle_limit 0.15
 set partial_limit 0.60
+set full_limit_mw 8.5
 set min_annotated 0.95
 set memory_count 8
 set memory_mw 3.0
@@ -61,6 +62,9 @@ set partial_ratio [expr {$full > 0 ? [figure partial total_mw] / $full : 1.0}]
 if {$full <= 0} {
     lappend failures "full-load power is not positive"
 }
+if {$full > $full_limit_mw} {
+    lappend failures [format "full load is %.3f mW, above %.1f mW" $full $full_limit_mw]
+}
 if {$idle_ratio > $idle_limit} {
     lappend failures [format "idle is %.1f%% of full load, above %.0f%%" [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}]]
 }
@@ -87,7 +91,8 @@ foreach load $loads {
     lappend lines [format "%-8s %12.3f %12.3f %12.3f %12.3f %14s" $load [figure $load internal_mw] [figure $load switching_mw] \
         [figure $load leakage_mw] [figure $load total_mw] [string map {" " -} [figure $load window_ns]]]
 }
-lappend lines "" [format "idle / full load     %5.1f%%  (limit %.0f%%)" [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}]]
+lappend lines "" [format "full load            %5.3f mW  (ceiling %.1f mW)" $full $full_limit_mw]
+lappend lines [format "idle / full load     %5.1f%%  (limit %.0f%%)" [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}]]
 lappend lines [format "partial / full load  %5.1f%%  (limit %.0f%%)" [expr {100 * $partial_ratio}] [expr {100 * $partial_limit}]]
 set handoff $lines
 

@@ -91,6 +91,7 @@ own-checks-fail: check-power-fails check-gated-fails check-slvt-fails check-util
 check-power-fails:
 	@mkdir -p $(CHECKS_DIR)
 	$(call checks_expect_failure,tclsh scripts/check_power.tcl $(CHECKS_DIR)/power_fails.rpt - tests/cases/power_busy_idle.fig,power_fails,idle is 36.2% of full load)
+	$(call checks_expect_failure,tclsh scripts/check_power.tcl $(CHECKS_DIR)/power_ceiling_fails.rpt - tests/cases/power_heavy_full.fig,power_ceiling_fails,full load is 10.163 mW)
 
 check-gated-fails:
 	@mkdir -p $(CHECKS_DIR)
