@@ -141,29 +141,37 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# The builder's obstruction avoidance pushed leaf buffers out of the memory
-# channels, up to 110 um from their registers. Buffers that land on a
-# memory are moved out by the detailed placement instead.
+# The builder uses its root buffer for every branch of its H-trees, the
+# first buffer below each clock gate and every delay buffer, so the root
+# buffer sets most of the tree's power. With BUFx24 there, 368 of them drew
+# 2.9 of the 5.5 mW that the clock network took at full load (run r08). A
+# BUFx4 drives a branch's two or three loads within the slew limit, and the
+# leaves take the BUFx8 that the builder picks for clusters of up to 30
+# registers. Dummy loads are left out, since they drew 0.2 mW for no
+# measurable gain in skew. The builder's obstruction avoidance pushed leaf
+# buffers out of the memory channels, up to 110 um from their registers.
+# Buffers that land on a memory are moved out by the detailed placement
+# instead.
 clock_tree_synthesis \
-    -root_buf BUFx24_ASAP7_75t_L \
-    -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -root_buf BUFx4_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
     -sink_clustering_enable \
     -no_obstruction_aware \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 60 \
+    -dont_use_dummy_load \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
-# Delay buffers
-# The builder balances the gated branches with chains of its root buffer,
-# 98 of them in r05, which drew 1.15 mW at full load and over half of the
-# idle power. Inside a chain a stage drives only the next one, and a BUFx4
-# of the same threshold gives about the same delay there at both corners
-# (318 against 311 ps at SS, 185 against 189 at FF, over the chain of 13)
-# for a fifth of the power. The regular-threshold BUFx2 matched at SS but
-# was 32 ps faster at FF, which would skew the chains against the rest of
-# the tree at the fast corner. A chain's last stage and its taps keep the
-# root buffer for their loads.
+# Delay chain lengths
+# The builder sizes its delay chains from its own delay model. With BUFx4
+# stages that put the small gated branches and the ungated registers 50 to
+# 150 ps behind the large datapath branches. A chain's tail (the stages that
+# each drive only the next one, up to its last stage) is cut or lengthened
+# by whole stages so that the registers below it arrive at the mean of the
+# registers that no chain delays, at the slow corner. Chains nearer the
+# port are set first, since they move every chain below them.
 proc drives_only_delay_buffer {inst} {
     set loads {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -174,15 +182,184 @@ proc drives_only_delay_buffer {inst} {
     return [expr {[llength $loads] == 1 && [string match delaybuf_* [lindex $loads 0]]}]
 }
 
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set delay_stages 0
-foreach inst [$block getInsts] {
-    if {[string match delaybuf_* [$inst getName]] && [drives_only_delay_buffer $inst]} {
-        $inst swapMaster $delay_master
-        incr delay_stages
+set register_clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    dict set register_clock_pins [[sta::sta_to_db_pin $pin] getName] 1
+}
+
+proc delay_driver {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+        return ""
+    }
+    return [$driver getInst]
+}
+
+# Last stage of every chain tail, with its stages from first to last
+proc chain_tails {} {
+    set tails {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match delaybuf_* [$inst getName]] || [drives_only_delay_buffer $inst]} {
+            continue
+        }
+        set stages [list $inst]
+        while {[set previous [delay_driver [[[lindex $stages 0] findITerm A] getNet]]] ne ""
+            && [drives_only_delay_buffer $previous]} {
+            set stages [linsert $stages 0 $previous]
+        }
+        lappend tails $stages
+    }
+    return $tails
+}
+
+# Register clock pins below a net, through buffers and gates
+proc sinks_below {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[dict exists $::register_clock_pins [$iterm getName]]} {
+                lappend found $iterm
+                continue
+            }
+            set output [[$iterm getInst] getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Number of chain tails above a net
+proc chains_above {net} {
+    set count 0
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match delaybuf_* [$inst getName]] && ![drives_only_delay_buffer $inst]} {
+            incr count
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [sta::find_pin [$iterm getName]]]} {
+                set input $iterm
+                break
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $count
+}
+
+proc mean_arrival {pins clock corner} {
+    set sum 0.0
+    set count 0
+    foreach iterm $pins {
+        set arrival [clock_arrival [sta::find_pin [$iterm getName]] $clock $corner]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+set delay_stage_ps 24.5
+set trimmed_stages 0
+set added_stages 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set chained {}
+    set tails {}
+    foreach stages [chain_tails] {
+        set last [lindex $stages end]
+        set sinks [sinks_below [[$last findITerm Y] getNet]]
+        foreach iterm $sinks {
+            dict set chained [$iterm getName] 1
+        }
+        lappend tails [list [chains_above [[[lindex $stages 0] findITerm A] getNet]] $stages $sinks]
+    }
+    set targets {}
+    foreach clock {clk_pix clk_reg} {
+        set free {}
+        foreach iterm [sinks_below [[[ord::get_db_block] findBTerm $clock] getNet]] {
+            if {![dict exists $chained [$iterm getName]]} {
+                lappend free $iterm
+            }
+        }
+        dict set targets $clock [mean_arrival $free $clock slow]
+        if {[dict get $targets $clock] eq ""} {
+            error "delay chains: no $clock register without a chain"
+        }
+        puts [format "delay chains, pass %d: %s target %.1f ps over %d registers without a chain" $pass $clock \
+            [dict get $targets $clock] [llength $free]]
+    }
+    foreach depth {0 1 2 3} {
+        estimate_parasitics -placement
+        foreach tail $tails {
+            lassign $tail above stages sinks
+            if {$above != $depth || ![llength $sinks]} {
+                continue
+            }
+            set clock [expr {[string match *clk_reg* [[lindex $stages end] getName]] ? "clk_reg" : "clk_pix"}]
+            set arrival [mean_arrival $sinks $clock slow]
+            if {$arrival eq ""} {
+                continue
+            }
+            set last_name [[lindex $stages end] getName]
+            set change [expr {int(round(($arrival - [dict get $targets $clock]) / $delay_stage_ps))}]
+            set change [expr {min($change, [llength $stages])}]
+            if {$change > 0} {
+                foreach stage [lrange $stages 0 [expr {$change - 1}]] {
+                    set input [[$stage findITerm A] getNet]
+                    set output [[$stage findITerm Y] getNet]
+                    foreach iterm [$output getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm disconnect
+                            $iterm connect $input
+                        }
+                    }
+                    odb::dbInst_destroy $stage
+                    odb::dbNet_destroy $output
+                    incr trimmed_stages
+                }
+            } elseif {$change < 0} {
+                set first [lindex $stages 0]
+                lassign [$first getLocation] x y
+                for {set index 0} {$index < -$change} {incr index} {
+                    set output [[$first findITerm Y] getNet]
+                    set name delaybuf_added_[incr added_stages]
+                    set buffer [odb::dbInst_create [ord::get_db_block] $delay_master $name]
+                    $buffer setLocation $x $y
+                    $buffer setPlacementStatus PLACED
+                    set net [odb::dbNet_create [ord::get_db_block] delaynet_added_$added_stages]
+                    $net setSigType CLOCK
+                    foreach iterm [$output getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm disconnect
+                            $iterm connect $net
+                        }
+                    }
+                    [$buffer findITerm A] connect $output
+                    [$buffer findITerm Y] connect $net
+                }
+            }
+            if {$change != 0} {
+                puts [format "delay chain ending at %s: %d registers at %.1f ps, %+d stages" $last_name \
+                    [llength $sinks] $arrival [expr {-$change}]]
+            }
+        }
     }
 }
-puts "delay buffers: $delay_stages inner stages set to [$delay_master getName]"
+puts "delay chains: $trimmed_stages stages removed, $added_stages added"
 
 # Clock slew
 # Sign-off allows 60 ps at the typical corner. The tree is built to 55 ps at
@@ -239,7 +416,7 @@ proc port_registers {ports} {
 proc build_feed {loads source name} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
     set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
     set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
