@@ -344,14 +344,56 @@ reset; data registers have no reset. In ``test_mode`` the reset
 synchronizers are bypassed from the port, and in scan shift the gates'
 test enables follow ``scan_en``.
 
-The tree builder balances the branches with fewer gate levels against the
-deepest ones with chains of delay buffers, up to 18 in series ahead of the
-ungated registers and the settings and status gates. Every depth launches
-into every other (the r05 tree, measured in run r07, had 468 end points
-from one-gate registers into three-gate ones), so the balance is kept.
-Inside a chain each stage drives only the next, and those stages are BUFx4
-cells, which have the root buffer's delay at SS and FF for a fifth of its
-power.
+Clock tree
+~~~~~~~~~~
+
+The tree is built around its loads. ``clk_pix`` has 4,082 register clock
+pins, the eight memories and 84 gates, ``clk_reg`` 325 register clock pins.
+At full load the register clock pins alone draw 2.6 mW of internal power,
+which the RTL fixes, so the tree itself is kept as small as the 55 ps slew
+that it is built to at SS allows. In release 1.0 the tree drew 5.46 mW at
+full load, more than the registers it clocks. The tree builder had put its
+root buffer (BUFx24) on every H-tree branch, below every gate and in every
+delay chain, and 368 of those drew 2.9 mW while driving 6.7 loads and 15 um
+of wire on average (run r08, measured in run r10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Plan
+   * - Leaves
+     - BUFx8 for clusters of up to 30 registers within 60 um. The builder
+       still splits each gated net into regions of at most 15 clusters, so a
+       leaf drives 18 registers and 25 um of wire on average.
+   * - Branches, the buffer below each gate, delay stages
+     - BUFx4, the builder's root buffer, which drives five loads and 9 um of
+       wire on average. The slew repair upsizes or splits a net only where
+       55 ps is missed (23 of 700 tree cells at the clock-tree stage).
+   * - Memory and port-register feeds
+     - BUFx6f every 75 um at most, from the tree net whose arrival brings the
+       group nearest its target.
+   * - Dummy loads
+     - None. They drew 0.2 mW, and leaving them out did not raise the skew.
+   * - Gates
+     - Where placement puts them, beside their enable logic. Each gate drives
+       one BUFx4 at the top of its branch.
+   * - Wires
+     - Clock nets are routed on M4 and above, and estimated as M5 while the
+       tree is built.
+
+The insertion delay is set by the deepest branches: the keyer, line and
+stage gates in series, each with a short H-tree below it, about 560 ps at SS
+and 320 ps at FF for the mean register at the clock-tree stage. Every gate
+depth launches into every other (the r05 tree, measured in run r07, had 468
+end points from one-gate registers into three-gate ones), so the shallower
+branches are balanced with chains of BUFx4 stages. The builder's own delay
+model left them 50 to 150 ps late, so each chain is then cut or lengthened
+by whole stages until the registers below it arrive at the mean of the
+registers that no chain delays. At the clock-tree stage this tree draws
+2.67 mW at full load against 5.65 mW for the release 1.0 tree, and skew at
+SS falls from 146 to 119 ps (run r10, try 6).
 
 The line-activity gate stops the datapath's part of the tree in horizontal
 blanking, which is most of the difference between partial and full load

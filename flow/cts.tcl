@@ -145,9 +145,8 @@ foreach inst [$block getInsts] {
 # first buffer below each clock gate and every delay buffer, so the root
 # buffer sets most of the tree's power. With BUFx24 there, 368 of them drew
 # 2.9 of the 5.5 mW that the clock network took at full load (run r08). A
-# BUFx4 drives a branch's two or three loads within the slew limit, and the
-# leaves take the BUFx8 that the builder picks for clusters of up to 30
-# registers. Dummy loads are left out, since they drew 0.2 mW for no
+# BUFx4 drives a branch's few loads within the slew limit, and the leaves
+# take the BUFx8 that the builder picks for clusters of up to 30 registers. Dummy loads are left out, since they drew 0.2 mW for no
 # measurable gain in skew. The builder's obstruction avoidance pushed leaf
 # buffers out of the memory channels, up to 110 um from their registers.
 # Buffers that land on a memory are moved out by the detailed placement
