@@ -305,10 +305,14 @@ global_route -start_incremental
 set moved [center_reset_synchronizers]
 
 # Misses on extracted parasitics
+# Hold is repaired below 5 ps, not only below zero. Release 1.0 signed off
+# with +0.4 ps at FF, and flat timing at the top level can read hold inside
+# the block a few ps worse than the block alone.
+set hold_floor 5.0
 set before [misses]
 puts "eco before: $before"
 dict with before {
-    set clean [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $moved]}]
+    set clean [expr {$setup >= 0 && $hold >= $hold_floor && $slew == 0 && $capacitance == 0 && ![llength $moved]}]
 }
 
 if {!$clean} {
@@ -323,8 +327,8 @@ if {!$clean} {
         if {$setup < 0} {
             repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap,sizeup,swap -verbose
         }
-        if {$hold < 0} {
-            repair_timing -hold -hold_margin 10 -verbose
+        if {$hold < $hold_floor} {
+            repair_timing -hold -hold_margin $hold_floor -verbose
         }
     }
 
