@@ -348,36 +348,8 @@ if {!$clean} {
     }
     check_placement -verbose
 
-    # Cells beside a new or moved cell
-    # A new neighbour can take the access point of an untouched pin, and the
-    # router then stops (DRT-1231 on a scan enable in run r10). The nets of
-    # every cell within 2 um of a new or moved cell are routed again too.
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $places $name] || [dict get $places $name] ne [footprint $inst]} {
-            set box [$inst getBBox]
-            lappend touched [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-    set beside {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        foreach area $touched {
-            lassign $area x0 y0 x1 y1
-            if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach
-                && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
-                dict set beside [$inst getName] 1
-                break
-            }
-        }
-    }
-    puts "eco: [llength $touched] new or moved cells, [dict size $beside] cells beside them"
-
     # Wires of changed nets
-    # A net whose pins changed or moved, or that reaches a cell beside a new
-    # or moved one, is routed again from scratch.
+    # A net whose pins changed or moved is routed again from scratch.
     set unrouted 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
@@ -395,7 +367,7 @@ if {!$clean} {
                 break
             }
             set inst [$iterm getInst]
-            set changed [expr {[dict exists $beside [$inst getName]] || ![dict exists $places [$inst getName]]
+            set changed [expr {![dict exists $places [$inst getName]]
                 || [dict get $places [$inst getName]] ne [footprint $inst]}]
         }
         if {$changed} {
@@ -416,20 +388,15 @@ if {!$clean} {
     # ones, but it then found new access points around the held wires, left
     # a short that it could not move at one of them, and its stored access
     # no longer matched the guides for a second pass (run r07).
-    # Should the router still find a pin without access (DRT-1231), every
-    # wire is taken off and the block is routed again on its guides.
-    if {[catch {detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-        if {![string match *DRT-1231* $message]} {
-            error $message
-        }
-        puts "eco: $message, every net is routed again"
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    }
+    # The router found no access point at a scan flop's SE pin after the
+    # threshold swaps (DRT-1231 in run r10), while the stored access points
+    # still dated from before them. They are worked out again for the
+    # masters now placed.
+    pin_access
+    detailed_route \
+        -output_drc $flow_dir/5_3_eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
     set violations [drt::detailed_route_num_drvs]
     if {$violations > 0} {
         error "ECO route left $violations violations, see $flow_dir/5_3_eco_drc.rpt"
