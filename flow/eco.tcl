@@ -348,15 +348,14 @@ if {!$clean} {
     }
     check_placement -verbose
 
-    # Wires of changed nets
-    # A net whose pins changed or moved is routed again from scratch.
-    set unrouted 0
+    # Changed nets, those whose pins changed or moved
+    set changed_nets 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue
         }
         if {[$net getWire] eq "NULL"} {
-            incr unrouted
+            incr changed_nets
             continue
         }
         set name [$net getName]
@@ -371,28 +370,31 @@ if {!$clean} {
                 || [dict get $places [$inst getName]] ne [footprint $inst]}]
         }
         if {$changed} {
-            odb::dbWire_destroy [$net getWire]
-            incr unrouted
+            incr changed_nets
         }
     }
-    puts "eco: $unrouted nets to route"
+    puts "eco: $changed_nets nets changed"
+
+    # Every wire is taken off, and the block is routed again on its guides.
+    # Routing only the changed nets among the kept wires stopped three times
+    # at the same untouched scan flop's SE pin (DRT-1231 in run r10), with
+    # the access points worked out again and with the nets of every cell
+    # beside a changed one routed again too.
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
 
     # The other nets keep their global routes, so the incremental pass can
     # report congestion that detailed routing then resolves. The detailed
     # route below is the judge.
     global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
 
-    # Route the changes
-    # The router takes no list of nets or region and passes over the whole
-    # die. Holding the other nets as special wires limited it to the changed
-    # ones, but it then found new access points around the held wires, left
-    # a short that it could not move at one of them, and its stored access
-    # no longer matched the guides for a second pass (run r07).
-    # The router found no access point at a scan flop's SE pin after the
-    # threshold swaps (DRT-1231 in run r10), while the stored access points
-    # still dated from before them. They are worked out again for the
-    # masters now placed.
-    pin_access
+    # Route
+    # The router takes no list of nets or region. Holding the other nets as
+    # special wires limited it to the changed ones, but it then left a short
+    # that it could not move at one of them (run r07).
     detailed_route \
         -output_drc $flow_dir/5_3_eco_drc.rpt \
         -droute_end_iter 64 \
