@@ -236,8 +236,9 @@ each has a ``make check-NAME-fails`` target that runs it on a bad input from
    * - check-power
      - Standard-cell power at SS from the netlist, with extracted parasitics
        where a SPEF exists, and gate-level activity of the workload,
-       partial and idle runs over their six-line windows. Idle at most 15%
-       and partial at most 60% of full load.
+       partial and idle runs over their six-line windows. Full load at most
+       8.5 mW, idle at most 15% and partial at most 60% of full load. The
+       bad inputs are a busy idle load and r08's full load of 10.163 mW.
    * - check-gated
      - Share of flops whose clock passes an ICG, per clock and in all; at
        least 90%.

@@ -104,3 +104,13 @@ Runs
      - 0
      - 32,682
      - r09_release.rst
+   * - r10
+     - 6363e6b to db76e8f (RTL 2b16b8a)
+     - clock tree for power: seven tries at the clock tree, a clean clone to GDS, whole sign-off with ``--record`` (FAIL, slew and hold), own checks
+     - met (SS, sign-off), +25.8 in the flow
+     - 0
+     - -0.3 (FF, sign-off), 2 end points
+     - 0
+     - 0
+     - 32,529
+     - r10_clock_tree_power.rst

@@ -16,22 +16,36 @@ and the memory channels hold the capture and write-data registers.
 
 ## Status
 
-The routed block passes the whole sign-off under the current lock: `signoff
-run signoff/keyer.toml --record` gave **SIGNOFF PASS** (29 checks passed;
-frozen, antenna, rebuilt, levels and record not applicable) on the build of
-run r08, flow of commit 8225225, and every own check passed on the same
-build. Nothing is missed, so there is no `signoff/pending`. The figures
-below come from r08 unless a row names another run.
+**Release 1.0** is the signed-off release: commit d3b25d4 (tag v1.0), run
+r09. A fresh clone ran `make signoff SIGNOFF_FLAGS=--release` with an empty
+build folder and HOME, and it gave **SIGNOFF PASS** with the release bars,
+rebuilt the block with the figures of run r08 exactly (record 20 of 20),
+and passed every own check (`runs/r09_release.rst`).
 
-**Release 1.0** is commit d3b25d4. A fresh clone ran `make signoff
-SIGNOFF_FLAGS=--release` (run r09), with an empty build folder and HOME,
-and it gave **SIGNOFF PASS** with the release bars. It rebuilt the block
-with r08's figures exactly (record 20 of 20), and the own checks passed
-with the same figures. The clone began at commit 3e85f46 and was
-fast-forwarded to 8225225 before its detailed route (only `flow/eco.tcl`
-changed among the flow's inputs) and to d3b25d4 before its sign-off run
-(check scripts, documents and records only), as `runs/r09_release.rst`
-describes.
+**Release 1.1**, the clock-tree power recovery, is in progress at the
+current commit. The tree was redesigned from a measurement of release
+1.0's clock network (`runs/r10_clock_tree_power.rst`), and a full-load
+ceiling of 8.5 mW for the standard cells was added to `check-power`. At
+the clock-tree stage the new tree takes the full load from 10.34 to
+7.42 mW. The routed block of run r10 (a fresh clone, flow of commit db76e8f)
+draws **7.233 mW** at full load under `check-power`, against 10.163 mW in
+release 1.0, with idle at 5.7% and partial load at 51.8% of it, and every
+own check passed. Its whole `signoff run --record` gave **SIGNOFF FAIL** on
+two items, both left by the ECO, so release 1.1 is not yet made and
+`runs/signoff.csv` still holds release 1.0's figures:
+
+- max transition at SS: 8 data pins over 320 ps, worst
+  `u_pipe.vertical_write_high[1]$_DFF_P_/D` at 331 ps. The ECO repaired
+  slew on its estimate and then routed the whole block again;
+- hold at FF: -0.3 ps on two input-port paths (`vin_luma[1]` to
+  `u_pipe.capture_luma[1]$_DFF_P_/D`), 0.46 ps in all.
+
+The ECO had to route the whole block again, since routing only its
+changed nets stopped three times at the same untouched scan flop
+(DRT-1231), as the run record describes.
+
+The testbench `tb/keyer_tb.sv` is now locked together with the limits;
+`signoff lock` compares both, in CI too.
 
 **RTL freeze** is declared at commit 2b16b8a, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
@@ -51,18 +65,22 @@ The lock's cell limit of 75,000 is twice that.
 
 ## Targets and results
 
+The table gives release 1.0's figures (run r08), and run r10's where they
+differ, with the row for the new full-load ceiling.
+
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
+| Full-load standard-cell power (own ceiling) | at most 8.5 mW at SS | 7.233 mW (r10), 10.163 (r08) | check-power | met in r10 |
 | Pixel clock setup | 941 ps at SS, 28 ps uncertainty, 5% OCV | +25.5 ps (SS), +240.5 (TT), +289.6 (FF) | signoff slack | met |
-| Hold | 8 ps uncertainty, every corner | +0.4 ps (FF), +7.2 (TT), +16.6 (SS) | signoff slack | met |
+| Hold | 8 ps uncertainty, every corner | +0.4 ps (FF), +7.2 (TT), +16.6 (SS); r10: -0.3 ps (FF, two input-port paths), +3.9 (TT) | signoff slack | met in r08, missed in r10 |
 | Shift mode | 10 ns scan clocks | setup +5,649 ps, hold +0.4 ps | signoff slack | met |
 | Clock slew | 60 ps at TT | 29.3 ps | signoff clocks | met |
 | Port registers | within 47 ps of the clock's mean | 41.7 ps | signoff clocks | met |
 | Throughput | 1 pixel per clock | 1.000 | bench, workload run | met |
 | Latency | 3 lines + at most 64 clocks, same in every setting | 3 lines + 49 clocks in all 11 runs | bench | met |
 | Bit-exact keys | against the model | all 11 bench runs, RTL and both netlists | bench, gatesim | met |
-| Idle standard-cell power | at most 15% of full load | 6.3% (0.645 of 10.163 mW) | check-power | met |
-| Partial-load power | at most 60% of full load | 52.3% (5.319 of 10.163 mW) | check-power | met |
+| Idle standard-cell power | at most 15% of full load | 6.3% (0.645 of 10.163 mW); r10: 5.7% (0.415 of 7.233) | check-power | met |
+| Partial-load power | at most 60% of full load | 52.3% (5.319 of 10.163 mW); r10: 51.8% (3.749 of 7.233) | check-power | met |
 | Flops behind clock gates | at least 90% | 98.9% | check-gated | met |
 | SLVT cells | at most 28% | 0.3% | check-slvt | met |
 | Static IR drop | 3% per rail at SS | 1.15% (7.27 mV) | signoff ir | met |
@@ -117,19 +135,32 @@ Closed:
   views check, and nine faults for the high-severity review cases;
 - the whole sign-off run (PASS, r08) and every own check, each seen to fail
   on its bad input;
-- the clean rebuild with the release bars (PASS, r09) and release 1.0.
+- the clean rebuild with the release bars (PASS, r09) and release 1.0;
+- the clock-tree power recovery up to the routed block (run r10): the
+  clock network measured by level, size, fanout and segment, the tree
+  designed again from those figures (BUFx4 branches and delay stages, BUFx8
+  leaves for up to 30 registers, no dummy loads, delay chains set to
+  length), seven tries judged at the clock-tree stage, and the full-load
+  ceiling of 8.5 mW in `check-power`, met at 7.233 mW.
 
 Open:
 
-- The ECO's detailed route still passes over the whole die (26 minutes for
-  82 nets in r08). The router takes no net list or region, and holding the
-  other nets as special wires routed only the changed ones in a probe
-  (6.5 minutes for 147 nets) but left a short in the ECO that it could not
-  remove (run r07).
-- Insertion delay is unchanged at about 480 ps for the register mean. Its
-  depth comes from three gate levels under the keyer, which the RTL sets.
-- Hold at FF is +0.4 ps, against +9.5 in r05. The ECO stage repairs hold
-  only below zero.
+- Release 1.1. The flow of commit db76e8f gave SIGNOFF FAIL in run r10 on
+  8 pins of max transition at SS (331 ps against 320) and on hold at FF
+  (-0.3 ps on two `vin_luma` paths). The ECO repairs slew and hold on its
+  estimate before it routes, and it now routes the whole block again, so
+  the nets it did not change can come out slower. A second repair on the
+  extracted result is the next step, then the clean rebuild with the
+  release bars.
+- The ECO routes the whole block again (37 minutes in r10). Routing only
+  its changed nets stopped at DRT-1231 on an untouched scan flop's SE pin
+  in r10, also with the pin access worked out again; the cause is not
+  known. Holding the other nets as special wires left a short (run r07).
+- Insertion delay rose from about 480 to 517 ps at SS for the register
+  mean (r10), set by the keyer, line and stage gates in series. Skew at SS
+  fell from 165 to 127 ps.
+- The ECO repairs hold below 5 ps (commit af5fc27); release 1.0 signed off
+  with +0.4 ps at FF.
 - Four mutants survive signoff's port-level bench: each only keeps a clock
   gate or a memory enable on longer than the specification allows. The
   project's own `check-gating` catches all four.
