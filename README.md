@@ -100,7 +100,9 @@ each memory in power and IR drop.
 ## Hand-off
 
 The top-level owner takes the views that `make views` writes, the notes in
-`doc/integration.rst` and the power report in `doc/power_report.rst`.
+`doc/integration.rst` and the power report in `doc/power_report.rst`. The
+generated tables and the power report still describe release 1.0 (run
+r08, commit 8225225), and they are made again from the release 1.1 build.
 
 | File | Made by | Content |
 |---|---|---|
