@@ -6,6 +6,71 @@ read_spef -corner slow $flow_dir/5_2_route.spef
 read_spef -corner fast $flow_dir/5_2_route.spef
 set block [ord::get_db_block]
 
+# Port budgets as sign-off times them
+# The constraints hang the port budgets on the register nearest the clock's
+# mean arrival (at_mean_arrival). With both corners loaded it takes the
+# register nearest at all corners at once, which sat 7 ps after the fast
+# mean and 11 ps after the slow one in run r10; sign-off times each corner in
+# a session of its own and takes a register at that corner's mean. So the
+# flow saw input hold and output setup up to 11 ps better than sign-off, and
+# the ECO left two input ports at -0.3 ps hold at FF. For the repair, the
+# input minimum and output maximum delays move by the reference register's
+# offset from the mean, the larger of the corners, so that no corner's
+# reference is later than the one that sign-off takes.
+proc reference_offset {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set offset 0.0
+    foreach key [array names ::clock_arrival::chosen $clock,*] {
+        set pin $::clock_arrival::chosen($key)
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        dict for {corner time} [dict get $arrivals $clock] {
+            set offset [expr {max($offset, [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]])}]
+        }
+    }
+    return $offset
+}
+
+proc guard_port_budgets {file} {
+    set offsets {}
+    foreach clock {clk_pix clk_reg} {
+        dict set offsets $clock [reference_offset $clock]
+        puts [format "port budgets: %s reference %.1f ps after the mean" $clock [dict get $offsets $clock]]
+    }
+    write_sdc $file
+    set channel [open $file]
+    set moved 0
+    foreach line [split [read $channel] "\n"] {
+        if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)$} $line -> direction value clock rest]
+            || ![string match {*-reference_pin*} $rest] || ![dict exists $offsets $clock]} {
+            continue
+        }
+        set offset [dict get $offsets $clock]
+        if {$direction eq "input" && [string match {-min *} $rest]} {
+            set value [expr {$value - $offset}]
+        } elseif {$direction eq "output" && [string match {-max *} $rest]} {
+            set value [expr {$value + $offset}]
+        } else {
+            continue
+        }
+        eval [list set_${direction}_delay $value -clock [get_clocks $clock]] $rest
+        incr moved
+    }
+    close $channel
+    if {$moved == 0} {
+        error "port budgets: no referenced port delay found in $file"
+    }
+    puts "port budgets: $moved delays moved"
+}
+guard_port_budgets $flow_dir/5_3_eco_guarded.sdc
+
+# Slew is repaired 15% under the libraries' 320 ps max_transition, since the
+# route after the edits changes the wires: in run r10, repaired to the limit
+# on the estimate, 8 pins came out between 320 and 331 ps. On the first
+# route, 20 nets were over 272 ps.
+set slew_limit 320.0
+set slew_margin 15
+set slew_target [expr {$slew_limit * (100 - $slew_margin) / 100.0}]
+
 # Cell, place and orientation of an instance
 # The threshold flavours of a cell share one layout, so a Vt swap keeps the
 # footprint and only a change of size counts.
@@ -278,8 +343,7 @@ puts "threshold recovery before: [misses]"
 report_power -corner slow
 set swapped [recover_threshold SL L $threshold_margin 1000]
 lappend swapped {*}[recover_threshold L R $threshold_margin 2000]
-# 320 ps is the libraries' max_transition.
-set swapped [restore_threshold $swapped 320.0]
+set swapped [restore_threshold $swapped $slew_target]
 puts "threshold recovery: [llength $swapped] swaps kept"
 puts "threshold recovery after: [misses]"
 report_power -corner slow
@@ -311,70 +375,65 @@ set moved [center_reset_synchronizers]
 set hold_floor 5.0
 set before [misses]
 puts "eco before: $before"
+
+# Repair
 dict with before {
-    set clean [expr {$setup >= 0 && $hold >= $hold_floor && $slew == 0 && $capacitance == 0 && ![llength $moved]}]
+    repair_design -slew_margin $slew_margin -verbose
+    # Setup is mended by sizing and swaps alone. Buffering moves build
+    # their trees from global routes, which no longer match every routed
+    # net and stop the repair (RSZ-0074).
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap,sizeup,swap -verbose
+    }
+    if {$hold < $hold_floor} {
+        repair_timing -hold -hold_margin $hold_floor -verbose
+    }
 }
 
-if {!$clean} {
-    # Repair
-    dict with before {
-        if {$slew > 0 || $capacitance > 0} {
-            repair_design -verbose
-        }
-        # Setup is mended by sizing and swaps alone. Buffering moves build
-        # their trees from global routes, which no longer match every routed
-        # net and stop the repair (RSZ-0074).
-        if {$setup < 0} {
-            repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap,sizeup,swap -verbose
-        }
-        if {$hold < $hold_floor} {
-            repair_timing -hold -hold_margin $hold_floor -verbose
-        }
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+        && [lindex [dict get $places $name] 0] eq [lindex [footprint $inst] 0]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
-    # Legalize new and resized cells only
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
-            && [lindex [dict get $places $name] 0] eq [lindex [footprint $inst] 0]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
+# Changed nets, those whose pins changed or moved
+set changed_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    if {[$net getWire] eq "NULL"} {
+        incr changed_nets
+        continue
     }
-    check_placement -verbose
-
-    # Changed nets, those whose pins changed or moved
-    set changed_nets 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        if {[$net getWire] eq "NULL"} {
-            incr changed_nets
-            continue
-        }
-        set name [$net getName]
-        set changed [expr {![dict exists $connections $name]
-            || [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
-        foreach iterm [$net getITerms] {
-            if {$changed} {
-                break
-            }
-            set inst [$iterm getInst]
-            set changed [expr {![dict exists $places [$inst getName]]
-                || [dict get $places [$inst getName]] ne [footprint $inst]}]
-        }
+    set name [$net getName]
+    set changed [expr {![dict exists $connections $name]
+        || [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
+    foreach iterm [$net getITerms] {
         if {$changed} {
-            incr changed_nets
+            break
         }
+        set inst [$iterm getInst]
+        set changed [expr {![dict exists $places [$inst getName]]
+            || [dict get $places [$inst getName]] ne [footprint $inst]}]
     }
-    puts "eco: $changed_nets nets changed"
+    if {$changed} {
+        incr changed_nets
+    }
+}
+puts "eco: $changed_nets nets changed"
 
+if {$changed_nets > 0} {
     # Every wire is taken off, and the block is routed again on its guides.
     # Routing only the changed nets among the kept wires stopped three times
     # at the same untouched scan flop's SE pin (DRT-1231 in run r10), with
@@ -407,7 +466,28 @@ if {!$clean} {
         error "ECO route left unrouted nets"
     }
     global_connect
-    puts "eco after (estimated on changed nets): [misses]"
 }
-
 write_db $flow_dir/5_3_eco.odb
+
+# Misses on the new wires
+# The repair above worked on the first route's wires and estimates. The
+# block is extracted again and judged as sign-off judges it: no pin over
+# the libraries' max_transition, and setup and hold met with the port
+# budgets guarded as above. A miss stops the flow here, and the database
+# is kept for a look under another name, so that make does not take it as
+# built.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/5_3_eco.spef
+read_spef -corner slow $flow_dir/5_3_eco.spef
+read_spef -corner fast $flow_dir/5_3_eco.spef
+set after [misses]
+puts "eco after, extracted: $after"
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+dict with after {
+    if {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0} {
+        file rename -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_missed.odb
+        error "ECO left misses on the extracted block: $after"
+    }
+}
