@@ -3,17 +3,17 @@ keyer,bench_latency_clocks,49
 keyer,bench_pixels_per_clock,1
 keyer,bench_window_end_ns,34108
 keyer,bench_window_start_ns,11890
-keyer,cell_area_um2,5383.29
+keyer,cell_area_um2,5237.69
 keyer,core_area_um2,61971.1
 keyer,die_area_um2,64140.6
 keyer,excepted_endpoints,2212
 keyer,exceptions,20
-keyer,hold_slack_ns,0.000352
+keyer,hold_slack_ns,0.006586
 keyer,latency_spread_clocks,0
 keyer,max_delays_ns,14.941
 keyer,period_ns,0.941
-keyer,power_mw,58.0246
-keyer,setup_slack_ns,0.025488
+keyer,power_mw,55.0583
+keyer,setup_slack_ns,0.022429
 keyer,synth_cells,33956
 keyer,timed_endpoints,18580
-keyer,wire_length_um,180580
+keyer,wire_length_um,179974

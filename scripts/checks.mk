@@ -132,8 +132,8 @@ check-gating-fails:
 # The tables of doc/integration.rst and the power report are written from a
 # build. HANDOFF_RUN and HANDOFF_COMMIT name the run that made that build,
 # and HANDOFF_BUILD may point at a build kept elsewhere.
-HANDOFF_RUN ?= r08
-HANDOFF_COMMIT ?= 8225225
+HANDOFF_RUN ?= r11
+HANDOFF_COMMIT ?= 8414cd3
 HANDOFF_BUILD ?= build
 HANDOFF_WORK ?= build/handoff
 HANDOFF_OPENROAD := openroad -no_init -exit -threads 1

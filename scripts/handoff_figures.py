@@ -819,7 +819,11 @@ def power_report(build, report, limits, source):
         start, end = figures[load]["window_ns"].split()
         rows.append([load, f"{start} to {end}", mw(number(load, "internal_mw")), mw(number(load, "switching_mw")),
                      mw(number(load, "leakage_mw")), mw(cell_total), f"{memories:.1f}", f"{cell_total + memories:.2f}"])
-    ratio_rows = []
+    ceiling = next((re.fullmatch(r"full load\s+([\d.]+) mW\s+\(ceiling ([\d.]+) mW\)", line.strip())
+                    for line in power_lines if line.strip().startswith("full load")), None)
+    if not ceiling:
+        raise Unread("power.rpt has no full-load ceiling line")
+    ratio_rows = [["full load", f"{ceiling.group(1)} mW", f"at most {ceiling.group(2)} mW (own ceiling)"]]
     for load, limit in (("idle", "15%"), ("partial", "60%")):
         ratio = 100 * number(load, "total_mw") / full
         ratio_rows.append([f"{load} / full load", f"{ratio:.1f}%", f"at most {limit}"])
@@ -866,7 +870,11 @@ def power_report(build, report, limits, source):
     lines += paragraph(
         "The limits of the specification apply to the standard cells alone, as ``make check-power`` computes them. "
         f"Its verdict on this build is {power_lines[-1]}.")
-    lines += table("Load ratios, standard cells", ["Ratio", "Measured", "Limit"], ratio_rows, [40, 30, 30])
+    lines += paragraph(
+        "The full-load ceiling is the project's own, with its reason in the specification's budgets; the two "
+        "ratios are the specification's limits.")
+    lines += table("Full load and load ratios, standard cells", ["Figure", "Measured", "Limit"], ratio_rows,
+                   [30, 30, 40])
     lines += paragraph(
         "The share of flops behind a clock gate is counted on the final netlist by ``make check-gated`` "
         f"(limit at least 90%, verdict {gated_lines[-1]}).")
