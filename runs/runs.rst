@@ -114,3 +114,13 @@ Runs
      - 0
      - 32,529
      - r10_clock_tree_power.rst
+   * - r11
+     - 8414cd3 on r10's route (RTL 2b16b8a)
+     - ECO with guarded port budgets and a slew margin, whole sign-off with ``--record`` (PASS), own checks, then the release run of release 1.1
+     - +22.4 (SS, sign-off)
+     - 0
+     - +6.6 (FF, sign-off)
+     - 0
+     - 0
+     - 32,536
+     - r11_release_1_1.rst
