@@ -281,10 +281,12 @@ each has a ``make check-NAME-fails`` target that runs it on a bad input from
        margins the top level must keep with derates on. ``make
        check-views-fails`` makes one clock-to-output arc 20 ps late.
 
-Results of run r08 (``runs/r08_eco_reset_synchronizers.rst``): every
-check passed, with idle at 6.3% and partial load at 52.3% of full load,
-98.9% of flops gated, 0.3% SLVT cells and the views within 5 ps of the
-block at every corner. ``make own-checks-fail`` saw each check fail on its
-bad input. The scan shift first failed there on one chain, because the
-kit's flop primitives raced a neighbour clocked through fewer zero-delay
-buffers; it now runs the nonblocking flop models.
+Results of run r11, release 1.1 (``runs/r11_release_1_1.rst``): every
+check passed, with full load at 7.236 mW under its 8.5 mW ceiling, idle at
+5.8% and partial load at 51.8% of full load, 98.9% of flops gated, 0.0%
+SLVT cells (16) and the views within 5 ps of the block at every corner.
+``make own-checks-fail`` saw each check fail on its bad input. Release
+1.0's run r08 gave idle 6.3%, partial load 52.3% and 0.3% SLVT cells. The
+scan shift first failed in r08 on one chain, because the kit's flop
+primitives raced a neighbour clocked through fewer zero-delay buffers; it
+now runs the nonblocking flop models.

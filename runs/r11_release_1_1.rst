@@ -197,3 +197,32 @@ release 1.0 tree used 29.3, because the smaller buffers drive more loads;
 and the insertion delay at SS rose by 35 ps.
 
 The layout picture of the final database is ``r11/layout.png``.
+
+Release run
+-----------
+
+The record and this run's documents were committed as 63ebf4e, the clone
+was fast-forwarded to it (documents, ``runs/signoff.csv`` and the hand-off
+script only; no stage ran again), and
+``make signoff SIGNOFF_FLAGS=--release`` ran there with the same empty
+HOME. It ran ``signoff run signoff/keyer.toml -j 8 --release``, the own
+checks and their runs on bad inputs.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 269 s
+   PASS  clocks       16 of 16 items passed, 399 s
+   PASS  drc          3 of 3 items passed, 981 s
+   PASS  faults       9 of 9 items passed, 568 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS keyer: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Every own check passed with r11's figures (full load 7.236 mW under its
+8.5 mW ceiling, idle 5.8%, partial 51.8%, 98.9% gated, SLVT 0.0%,
+utilization 52.50%, views within 5 ps at SS, TT and FF), each own check
+failed on its bad input, the full-load ceiling among them
+(``power_ceiling_fails``), and make exited without error.
+
+Release 1.1 is commit 63ebf4e, tagged v1.1. The integration tables and
+the power report were made from this build with ``make handoff-figures``
+(``HANDOFF_RUN`` r11, ``HANDOFF_COMMIT`` 8414cd3, the flow's commit).

@@ -8,43 +8,45 @@ in one pipeline over eight 2048x39 line memories. It is hardened as one flat
 ASAP7 block, `keyer`. The block is flat, so there is no hierarchy to time
 flat: sign-off times the whole block in one netlist.
 
-![Routed layout of the keyer](runs/r08/layout.png)
+![Routed layout of the keyer](runs/r11/layout.png)
 
-The picture is the routed block of run r08: the eight line memories stand
-in facing pairs on the south edge, the logic sits in the band above them,
-and the memory channels hold the capture and write-data registers.
+The picture is the routed block of run r11, release 1.1: the eight line
+memories stand in a row on the south edge, the logic sits in the band
+above them, and the memory channels hold the capture and write-data
+registers.
 
 ## Status
 
-**Release 1.0** is the signed-off release: commit d3b25d4 (tag v1.0), run
-r09. A fresh clone ran `make signoff SIGNOFF_FLAGS=--release` with an empty
-build folder and HOME, and it gave **SIGNOFF PASS** with the release bars,
-rebuilt the block with the figures of run r08 exactly (record 20 of 20),
-and passed every own check (`runs/r09_release.rst`).
+**Release 1.1** is the signed-off release: commit 63ebf4e (tag v1.1), run
+r11. It takes the block's full-load standard-cell power from 10.163 to
+**7.236 mW** with a new clock tree, at the same RTL and outline. A clean
+clone with an empty build folder and HOME built the block (runs r10 and
+r11, `runs/r11_release_1_1.rst`), and at that commit
+`make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** with the
+release bars and record 20 of 20, and passed every own check, each seen
+to fail on its bad input.
 
-**Release 1.1**, the clock-tree power recovery, is in progress at the
-current commit. The tree was redesigned from a measurement of release
-1.0's clock network (`runs/r10_clock_tree_power.rst`), and a full-load
-ceiling of 8.5 mW for the standard cells was added to `check-power`. At
-the clock-tree stage the new tree takes the full load from 10.34 to
-7.42 mW. The routed block of run r10 (a fresh clone, flow of commit db76e8f)
-draws **7.233 mW** at full load under `check-power`, against 10.163 mW in
-release 1.0, with idle at 5.7% and partial load at 51.8% of it, and every
-own check passed. Its whole `signoff run --record` gave **SIGNOFF FAIL** on
-two items, both left by the ECO, so release 1.1 is not yet made and
-`runs/signoff.csv` still holds release 1.0's figures:
+**Release 1.0**, the previous release, is commit d3b25d4 (tag v1.0), run
+r09 (`runs/r09_release.rst`). It still builds as it was.
 
-- max transition at SS: 8 data pins over 320 ps, worst
-  `u_pipe.vertical_write_high[1]$_DFF_P_/D` at 331 ps. The ECO repaired
-  slew on its estimate and then routed the whole block again;
-- hold at FF: -0.3 ps on two input-port paths (`vin_luma[1]` to
-  `u_pipe.capture_luma[1]$_DFF_P_/D`), 0.46 ps in all.
+What release 1.1 changed, all in the flow:
 
-The ECO had to route the whole block again, since routing only its
-changed nets stopped three times at the same untouched scan flop
-(DRT-1231), as the run record describes.
+- the clock tree, designed from a measurement of release 1.0's clock
+  network (`runs/r10_clock_tree_power.rst`): BUFx4 root, branches and delay
+  stages, BUFx8 leaves for up to 30 registers within 60 um, BUFx6f feeds to
+  the memories and port registers, no dummy loads, and each delay chain set
+  to the length that brings its registers to the mean. The clock network
+  draws 2.499 mW at full load, against 5.456 mW;
+- a full-load ceiling of 8.5 mW for the standard cells in `check-power`,
+  the project's own, with its reason in the specification;
+- the ECO: hold repaired below 5 ps; slew repaired 15% under the limit;
+  the port budgets moved by the reference register's offset from the mean
+  while it repairs, since the flow's two-corner sessions read input hold up
+  to 7 ps better than sign-off; the whole block routed again after the
+  edits; and the block extracted and judged again before it is taken as
+  built.
 
-The testbench `tb/keyer_tb.sv` is now locked together with the limits;
+The testbench `tb/keyer_tb.sv` is locked together with the limits;
 `signoff lock` compares both, in CI too.
 
 **RTL freeze** is declared at commit 2b16b8a, the last commit that changed
@@ -56,7 +58,7 @@ scan-ready netlist, and the lock holds it (die_area_um2 at most 64,141):
 |---|---|
 | Die | 253.26 um x 253.26 um, die_area_um2 = 64,140.6 |
 | Core | 248.94 um x 248.94 um, 61,971.1 um2 |
-| Utilization, routed | 52.74% (memories, cells and taps over the core) |
+| Utilization, routed | 52.50% (memories, cells and taps over the core, run r11) |
 
 The first estimate of 50,000 placed cells was not reached at HTAPS = 13,
 the largest filter the requirements allow. The planned size is corrected to
@@ -65,26 +67,27 @@ The lock's cell limit of 75,000 is twice that.
 
 ## Targets and results
 
-The table gives release 1.0's figures (run r08), and run r10's where they
-differ, with the row for the new full-load ceiling.
+The figures are release 1.1's (run r11, flow of commit 8414cd3), with
+release 1.0's (run r08) where they differ.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Full-load standard-cell power (own ceiling) | at most 8.5 mW at SS | 7.233 mW (r10), 10.163 (r08) | check-power | met in r10 |
-| Pixel clock setup | 941 ps at SS, 28 ps uncertainty, 5% OCV | +25.5 ps (SS), +240.5 (TT), +289.6 (FF) | signoff slack | met |
-| Hold | 8 ps uncertainty, every corner | +0.4 ps (FF), +7.2 (TT), +16.6 (SS); r10: -0.3 ps (FF, two input-port paths), +3.9 (TT) | signoff slack | met in r08, missed in r10 |
-| Shift mode | 10 ns scan clocks | setup +5,649 ps, hold +0.4 ps | signoff slack | met |
-| Clock slew | 60 ps at TT | 29.3 ps | signoff clocks | met |
-| Port registers | within 47 ps of the clock's mean | 41.7 ps | signoff clocks | met |
+| Full-load standard-cell power (own ceiling) | at most 8.5 mW at SS | 7.236 mW (r08: 10.163) | check-power | met |
+| Pixel clock setup | 941 ps at SS, 28 ps uncertainty, 5% OCV | +22.4 ps (SS), +257.2 (TT), +308.1 (FF); r08: +25.5 at SS | signoff slack | met |
+| Hold | 8 ps uncertainty, every corner | +6.6 ps (FF), +16.5 (TT), +27.0 (SS); r08: +0.4 at FF | signoff slack | met |
+| Shift mode | 10 ns scan clocks | setup +5,644 ps, hold +6.6 ps | signoff slack | met |
+| Clock slew | 60 ps at TT | 55.7 ps (r08: 29.3) | signoff clocks | met |
+| Port registers | within 47 ps of the clock's mean | 18.1 ps (r08: 41.7) | signoff clocks | met |
+| Data-pin slew | 320 ps, the libraries' max_transition | 297.3 ps at SS | signoff electrical | met |
 | Throughput | 1 pixel per clock | 1.000 | bench, workload run | met |
 | Latency | 3 lines + at most 64 clocks, same in every setting | 3 lines + 49 clocks in all 11 runs | bench | met |
 | Bit-exact keys | against the model | all 11 bench runs, RTL and both netlists | bench, gatesim | met |
-| Idle standard-cell power | at most 15% of full load | 6.3% (0.645 of 10.163 mW); r10: 5.7% (0.415 of 7.233) | check-power | met |
-| Partial-load power | at most 60% of full load | 52.3% (5.319 of 10.163 mW); r10: 51.8% (3.749 of 7.233) | check-power | met |
+| Idle standard-cell power | at most 15% of full load | 5.8% (0.417 of 7.236 mW); r08: 6.3% | check-power | met |
+| Partial-load power | at most 60% of full load | 51.8% (3.751 of 7.236 mW); r08: 52.3% | check-power | met |
 | Flops behind clock gates | at least 90% | 98.9% | check-gated | met |
-| SLVT cells | at most 28% | 0.3% | check-slvt | met |
-| Static IR drop | 3% per rail at SS | 1.15% (7.27 mV) | signoff ir | met |
-| Cells | at most 75,000 | 37,411 placed | signoff goals | met |
+| SLVT cells | at most 28% | 0.0% (16 of 37,572; r08: 0.3%) | check-slvt | met |
+| Static IR drop | 3% per rail at SS | 0.84% (5.32 mV; r08: 1.15%) | signoff ir | met |
+| Cells | at most 75,000 | 37,572 placed | signoff goals | met |
 | Outline | die at most 64,141 um2 | 64,140.6 um2 | signoff goals | met |
 | Routing | M1 to M7, a third of M7 reserved | no shape in the 21 reserved bands, abstract leaves them free | check-utilization, check-abstract | met |
 | DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | signoff drc, lvs | met |
@@ -101,8 +104,9 @@ each memory in power and IR drop.
 
 The top-level owner takes the views that `make views` writes, the notes in
 `doc/integration.rst` and the power report in `doc/power_report.rst`. The
-generated tables and the power report still describe release 1.0 (run
-r08, commit 8225225), and they are made again from the release 1.1 build.
+generated tables and the power report come from release 1.1's build (run
+r11, commit 8414cd3): the clock insertion delays, the margins that the top
+level keeps and the power figures all changed with the new tree.
 
 | File | Made by | Content |
 |---|---|---|
@@ -111,13 +115,14 @@ r08, commit 8225225), and they are made again from the release 1.1 build.
 | `build/views/keyer_SS.lib`, `_TT`, `_FF` | `make views` | Timing views, one session a corner, with the port drivers' slews |
 | `build/views/keyer.v`, `keyer.spef`, `keyer.sdc` | `make views` | Netlist with scan, extracted parasitics, functional constraints |
 | `doc/integration.rst`, `doc/integration_tables.rst` | `make handoff-figures` | Outline, pins, M7 reservation, supplies, clocks, budgets, scan, margins |
-| `doc/power_report.rst` | `make handoff-figures` | Power at SS at full load, partial load and idle |
+| `doc/power_report.rst` | `make handoff-figures` | Power at SS at full load, partial load and idle, with the full-load ceiling |
 
 `make check-views` times the LEF and Liberty at a one-instance top level
-against the routed block at SS, TT and FF. With the OCV derates taken off both sides, every port group agrees within
-5 ps (run r08). The Liberty views carry no derate and only the late
-clock-to-output path, so the margins that the top level must keep on
-top of its own are tabled in `doc/integration.rst`.
+against the routed block at SS, TT and FF. With the OCV derates taken off
+both sides, every port group agrees within 5 ps (run r11). The Liberty
+views carry no derate and only the late clock-to-output path, so the
+margins that the top level must keep on top of its own are tabled in
+`doc/integration.rst`.
 
 ## What is closed and what is open
 
@@ -126,43 +131,37 @@ Closed:
 - the specification, reference model, testbench, the whole RTL at
   HTAPS = 13 and its freeze, and the constraints by mode;
 - the flow from synthesis to GDS, the ECO stage and the hand-off views;
-- the closure of the signed-off block (run records r07 and r08):
+- the closure of release 1.0 (run records r07 and r08):
   - the threshold recovery decides on the path search's slack, since the
     timer's incremental worst slack had kept an unconstrained scan-enable
     end at -1,465 ps;
-  - the clock tree's delay chains run on BUFx4 stages with the same
-    delay, which brought idle from 9.9% to 6.3% of full load;
   - the reset synchronizers are brought to the mean in the ECO;
 - the hand-off: integration notes, power report at the three loads, the
   views check, and nine faults for the high-severity review cases;
-- the whole sign-off run (PASS, r08) and every own check, each seen to fail
-  on its bad input;
-- the clean rebuild with the release bars (PASS, r09) and release 1.0;
-- the clock-tree power recovery up to the routed block (run r10): the
-  clock network measured by level, size, fanout and segment, the tree
-  designed again from those figures (BUFx4 branches and delay stages, BUFx8
-  leaves for up to 30 registers, no dummy loads, delay chains set to
-  length), seven tries judged at the clock-tree stage, and the full-load
-  ceiling of 8.5 mW in `check-power`, met at 7.233 mW.
+- release 1.0: the whole sign-off run (PASS, r08) and the clean rebuild
+  with the release bars (PASS, r09);
+- the clock-tree power recovery, release 1.1 (runs r10 and r11): the clock
+  network measured by level, size, fanout and segment, the tree designed
+  again from those figures, seven tries judged at the clock-tree stage, the
+  full-load ceiling of 8.5 mW in `check-power`, met at 7.236 mW, the ECO's
+  two misses of r10 found and mended, the whole sign-off with `--record`
+  (PASS) and the release run (PASS), and the hand-off tables and power
+  report made again from that build.
 
 Open:
 
-- Release 1.1. The flow of commit db76e8f gave SIGNOFF FAIL in run r10 on
-  8 pins of max transition at SS (331 ps against 320) and on hold at FF
-  (-0.3 ps on two `vin_luma` paths). The ECO repairs slew and hold on its
-  estimate before it routes, and it now routes the whole block again, so
-  the nets it did not change can come out slower. A second repair on the
-  extracted result is the next step, then the clean rebuild with the
-  release bars.
-- The ECO routes the whole block again (37 minutes in r10). Routing only
+- The ECO routes the whole block again (29 minutes in r11). Routing only
   its changed nets stopped at DRT-1231 on an untouched scan flop's SE pin
   in r10, also with the pin access worked out again; the cause is not
   known. Holding the other nets as special wires left a short (run r07).
+- Should the ECO's judge after the route find a miss, the flow stops there;
+  a second round of repair in a fresh session is not written. It did not
+  trigger in r11.
+- The clock slew at TT is 55.7 ps against 60 (29.3 ps in release 1.0),
+  since the smaller tree buffers drive more loads; a change that loads
+  the tree further must watch it.
 - Insertion delay rose from about 480 to 517 ps at SS for the register
-  mean (r10), set by the keyer, line and stage gates in series. Skew at SS
-  fell from 165 to 127 ps.
-- The ECO repairs hold below 5 ps (commit af5fc27); release 1.0 signed off
-  with +0.4 ps at FF.
+  mean, set by the keyer, line and stage gates in series.
 - Four mutants survive signoff's port-level bench: each only keeps a clock
   gate or a memory enable on longer than the specification allows. The
   project's own `check-gating` catches all four.
@@ -170,7 +169,7 @@ Open:
   term; the gate-level simulation from random starts does.
 - DRC ran on 136 of the die's 676 windows, as the tool draws them. ASAP7
   has no LVS deck, so LVS traced the metal to the cells' pins only.
-- Signoff's `power_mw` (58.0 mW) counts each memory twice, by its Liberty
+- Signoff's `power_mw` (55.1 mW) counts each memory twice, by its Liberty
   and by the 3 mW of the configuration; `doc/power_report.rst` says what
   each figure counts.
 
