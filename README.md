@@ -20,14 +20,17 @@ registers.
 **Release 1.1** is the signed-off release: commit 63ebf4e (tag v1.1), run
 r11. It takes the block's full-load standard-cell power from 10.163 to
 **7.236 mW** with a new clock tree, at the same RTL and outline. A clean
-clone with an empty build folder and HOME built the block (runs r10 and
-r11, `runs/r11_release_1_1.rst`), and at that commit
-`make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** with the
-release bars and record 20 of 20, and passed every own check, each seen
-to fail on its bad input.
+clone with an empty build folder and HOME built the block: run r10 from
+synthesis to the detailed route, and run r11, fast-forwarded to commit
+8414cd3, from the ECO on (`runs/r11_release_1_1.rst`). Every stage's
+inputs are the same at 63ebf4e, where
+`make signoff SIGNOFF_FLAGS=--release` rebuilt nothing, gave
+**SIGNOFF PASS** with the release bars and record 20 of 20, and passed
+every own check, each seen to fail on its bad input.
 
 **Release 1.0**, the previous release, is commit d3b25d4 (tag v1.0), run
-r09 (`runs/r09_release.rst`). It still builds as it was.
+r09 (`runs/r09_release.rst`). Its commit and files are unchanged; it was
+not built again in this release.
 
 What release 1.1 changed, all in the flow:
 
