@@ -226,3 +226,8 @@ failed on its bad input, the full-load ceiling among them
 Release 1.1 is commit 63ebf4e, tagged v1.1. The integration tables and
 the power report were made from this build with ``make handoff-figures``
 (``HANDOFF_RUN`` r11, ``HANDOFF_COMMIT`` 8414cd3, the flow's commit).
+
+CI (``.ci/run``) passed on a clean clone of a6af0cf with an empty HOME in
+871 s. Release 1.0's commit d3b25d4 is unchanged, and its own CI passed
+again on a clean clone with an empty HOME in 885 s; its block was not
+built again.

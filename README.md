@@ -29,8 +29,9 @@ inputs are the same at 63ebf4e, where
 every own check, each seen to fail on its bad input.
 
 **Release 1.0**, the previous release, is commit d3b25d4 (tag v1.0), run
-r09 (`runs/r09_release.rst`). Its commit and files are unchanged; it was
-not built again in this release.
+r09 (`runs/r09_release.rst`). Its commit and files are unchanged. Its
+block was not built again for release 1.1, but its CI (`.ci/run`) passed
+again on a clean clone with an empty HOME on 2026-12-26.
 
 What release 1.1 changed, all in the flow:
 
