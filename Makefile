@@ -31,10 +31,14 @@ settings_synth := $(DONT_USE)
 # Content stamps
 # A stage reruns when the hash of its inputs or settings changes, never for
 # a date alone.
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(settings_$*)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+endef
+
 $(FLOW_DIR)/%.hash: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(settings_$*)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+	$(content_stamp)
 
 $(FLOW_DIR)/synth.hash: $(RTL) flow/config.mk constraints/keyer_flow.sdc
 $(FLOW_DIR)/floorplan.hash: flow/floorplan.tcl $(STAGE_FILES) $(FLOW_DIR)/1_synth.odb
@@ -130,3 +134,4 @@ FORCE:
 
 include flow/backend.mk
 include scripts/checks.mk
+include eco/eco.mk
