@@ -178,7 +178,8 @@ before its first ``UPDATE``.
      - ``CTRL``
      - rw
      - [0] ENABLE, [1] FILTER_EN, [3:2] MORPH (0 off, 1 erode, 2 dilate,
-       3 off), [4] SHADOW_EN, [15] UPDATE (write 1 to request a transfer,
+       3 off), [4] SHADOW_EN, [5] KEY_INVERT (1 inverts the key, not reset,
+       reads back as written), [15] UPDATE (write 1 to request a transfer,
        reads as PENDING)
    * - 0x01
      - ``STATUS``
@@ -229,6 +230,9 @@ before its first ``UPDATE``.
 
 Any other address reads as zero, and a write to it is acknowledged and has
 no effect. A write to a read-only register has no effect.
+
+KEY_INVERT is new in release 1.2. In releases 1.0 and 1.1, ``CTRL`` bit 5
+is not stored, so a write of it has no effect and it reads as zero.
 
 ``STATUS`` bits 1 to 8 are sticky and cleared by writing 1. Bits 2 to 8 are
 set in the pixel domain and reach ``STATUS`` through the status transfer,

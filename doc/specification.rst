@@ -26,6 +26,7 @@ integers.
      - Definition
    * - Key generator
      - d = max(0, Y - CLIP), p = d x GAIN, k = min(65535, p >> 2).
+       With KEY_INVERT = 1, k = 65535 - min(65535, p >> 2).
        Y and CLIP are 10-bit codes, GAIN is u8.8, and k is u0.16 with Y
        taken as Y/1024.
    * - Horizontal filter
@@ -55,6 +56,53 @@ passed on, so a shaped key from 0xFFE0 to 0xFFFF gives 1023, never 0.
 Coefficient sums may exceed 1.0; the saturation handles it. A unit's own
 enable changes only the values, never the timing: the key keeps its
 latency with the filter, erode/dilate or shadow switched off.
+
+Key invert
+~~~~~~~~~~
+
+With KEY_INVERT (``CTRL`` bit 5) set, the dark parts of the picture cut the
+hole instead of the bright ones. The key generator complements its
+saturated u0.16 result (65535 minus the key is its bitwise complement), and
+the soft filter, erode/dilate, the shadow and the output rounding then work
+on the inverted key as on any other. Latency and throughput are the same with the bit set
+or clear. The examples below assume the filter and erode/dilate off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 18 18 34
+
+   * - Y
+     - CLIP
+     - GAIN
+     - k, invert off
+     - k, invert on
+     - ``kout_key``, invert on
+   * - 64
+     - 64
+     - 1.0
+     - 0x0000
+     - 0xFFFF
+     - 1023
+   * - 940
+     - 64
+     - 2.0
+     - 0xFFFF (saturated)
+     - 0x0000
+     - 0
+   * - 320
+     - 64
+     - 1.0
+     - 0x4000
+     - 0xBFFF
+     - 768
+
+In the first row (0xFFFF + 32) >> 6 gives 1024, which saturates at 1023.
+The third row is 49151/64 = 767.98, and the output rule rounds it half up
+to (49151 + 32) >> 6 = 768.
+
+Release 1.2 adds key invert to release 1.1. Releases 1.0 and 1.1 have no
+such bit. They store no ``CTRL`` bit 5, read it as zero and never invert the
+key.
 
 Video timing
 ------------
@@ -105,6 +153,13 @@ every pixel of the frame uses the new settings, and all settings change at
 once. With the active ENABLE low, frames are counted but not processed and
 no output is produced. The first frame after an update that sets ENABLE is
 processed in full.
+
+KEY_INVERT is staged like the other ``CTRL`` bits. The staging bit is not
+reset and reads back in ``CTRL``, and a write of ``CTRL`` while PENDING is
+set is dropped with all its bits. The active bit
+is copied at the SOF that takes the update. Like every active setting
+except ENABLE, it keeps its value through a pixel reset. It has no effect
+while the active ENABLE is low.
 
 Input rules
 -----------
@@ -196,7 +251,7 @@ all at HTAPS = 9, and 23 at HTAPS = 13.
    * - Key generator
      - 4
      -
-     - Subtract and clamp, two-stage multiply, saturate
+     - Subtract and clamp, two-stage multiply, saturate and invert
    * - Horizontal filter
      - 5
      - (HTAPS-1)/2
