@@ -107,16 +107,19 @@ test-checks: $(FLOW_DIR)/3_1_global_place.odb
 	$(call expect_failure,$(call check_floorplan,$(FLOW_DIR)/tests/broken_floorplan.odb,flow/settings.tcl,1),broken_floorplan,FLOORPLAN CHECK FAIL)
 	$(call expect_failure,$(call check_floorplan,$<,tests/cases/narrow_channel_settings.tcl,1),narrow_channel_settings,setting channel_width)
 
-# Continuous integration: function checks, the flow through global placement
-# with its checks, and the early sign-off run on the placed database.
-ci:
+# Continuous integration: function checks, the same on the key invert ECO's
+# patched copy, the flow through global placement with its checks, and the
+# early sign-off run on the placed database.
+ci: eco-source
 	signoff run signoff/keyer.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/keyer_invert.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco
 	$(MAKE) ci-flow test-checks
 	signoff run signoff/keyer.toml -j $(THREADS) --early $(FLOW_DIR)/3_1_global_place.odb --out build/signoff-ci-early
 
-# Whole sign-off: every stage to GDS and the views, the sign-off command,
-# then the project's own checks and their runs on bad inputs. Every part
-# runs even when an earlier one fails, and the target fails if any did.
+# Whole sign-off: release 1.1 built to GDS and the views, its sign-off and
+# own checks with their runs on bad inputs, then the key invert ECO built on
+# it and signed off the same way. Every part runs even when an earlier one
+# fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--release runs the sign-off with the release bars.
 SIGNOFF_FLAGS ?=
 
@@ -125,6 +128,7 @@ signoff: views
 	signoff run signoff/keyer.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-fail || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 signoff-early: $(FLOW_DIR)/3_place.odb

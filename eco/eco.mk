@@ -36,3 +36,50 @@ $(ECO_RTL): $(ECO_SOURCE)/patched ;
 # Patched synthesis, the reference for equivalence
 eco-synth: $(ECO_SOURCE)/patched
 	$(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) RTL="$(ECO_RTL)" $(ECO_FLOW_DIR)/1_synth.odb
+
+# Layout ECO
+# The start is release 1.1's database before fill, with its parasitics and
+# chain list, so make builds release 1.1 first.
+$(FLOW_DIR)/5_3_eco.spef: $(FLOW_DIR)/5_3_eco.odb ;
+$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/3_1_global_place.odb ;
+
+$(ECO_DIR)/layout.hash: eco/key_invert.tcl flow/eco.tcl $(BACKEND_FILES) \
+    $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.spef $(FLOW_DIR)/scan_chains.txt
+
+$(ECO_FLOW_DIR)/5_3_eco.odb: $(ECO_DIR)/layout.hash
+	@mkdir -p $(@D)
+	FLOW_DIR=$(FLOW_DIR) ECO_FLOW_DIR=$(ECO_FLOW_DIR) timeout 3h $(OPENROAD) eco/key_invert.tcl 2>&1 \
+	    | tee $(ECO_FLOW_DIR)/5_3_eco.log
+
+# Fill, GDS and views of the ECO
+# Release 1.1's finishing stages run on the ECO's folders. Its database is
+# taken as built, so the inner make never looks behind it.
+ECO_MAKE := $(MAKE) -o $(ECO_FLOW_DIR)/5_3_eco.odb FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+.PHONY: eco eco-layout eco-views eco-signoff eco-own-checks eco-own-checks-fail
+
+eco-layout: $(ECO_FLOW_DIR)/5_3_eco.odb
+
+eco-views: eco-layout
+	$(ECO_MAKE) views
+
+eco: eco-synth eco-views
+
+# Own checks on the ECO's build
+ECO_CHECKS := FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_CHECK_DIR=$(ECO_DIR)/views-check \
+    CHECKS_DIR=$(ECO_DIR)/checks CHECKS_RTL="$(ECO_RTL)" CHECKS_TB=$(ECO_SOURCE)/tb/keyer_tb.sv \
+    CHECKS_CASES=$(ECO_SOURCE)/tests/cases SIGNOFF_OUT=build/signoff/keyer_invert
+
+eco-own-checks: eco-source
+	$(MAKE) -k $(ECO_CHECKS) own-checks
+
+eco-own-checks-fail: eco-source
+	$(MAKE) -k $(ECO_CHECKS) own-checks-fail
+
+# Sign-off of the ECO, then its own checks
+eco-signoff: eco
+	status=0; \
+	signoff run signoff/keyer_invert.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) -k eco-own-checks-fail || status=1; \
+	exit $$status

@@ -5,8 +5,9 @@ set -u -o pipefail
 
 name=${1:-gating}
 rtl_dir=${2:-rtl}
-work=build/checks/$name
-report=build/checks/$name.rpt
+cases=${CHECKS_CASES:-tests/cases}
+work=${CHECKS_DIR:-build/checks}/$name
+report=${CHECKS_DIR:-build/checks}/$name.rpt
 mkdir -p "$work"
 rm -rf "$report" "$work"/*
 
@@ -25,19 +26,19 @@ scripts/fakeram_model.sh "$work/fakeram7_2048x39.v" || fail "memory model"
 # Bench with the monitor
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module gating_check_tb -j 4 --Mdir "$work/obj" -o gating_check \
-    scripts/gating_check_tb.sv tb/keyer_tb.sv $rtl "$work/cells.v" "$work/fakeram7_2048x39.v" \
+    scripts/gating_check_tb.sv "${CHECKS_TB:-tb/keyer_tb.sv}" $rtl "$work/cells.v" "$work/fakeram7_2048x39.v" \
     > "$work/build.log" 2>&1 || fail "Verilator build, see $work/build.log"
 
 # Every committed case, four at a time
-runs=$(ls tests/cases/*.stim.hex | sed 's|.*/||; s|\.stim\.hex$||')
-[ -n "$runs" ] || fail "no cases in tests/cases"
+runs=$(ls "$cases"/*.stim.hex | sed 's|.*/||; s|\.stim\.hex$||')
+[ -n "$runs" ] || fail "no cases in $cases"
 printf '%s\n' $runs | xargs -P 4 -I RUN sh -c \
     "timeout 300 $work/obj/gating_check +test=RUN +period_ns=0.941 > $work/RUN.log 2>&1"
 
 # Report
 rules="keyer_clock controller_loads count_gates memory_access"
 {
-    echo "Clock-gate and memory-enable rules of the keyer RTL ($rtl_dir), one run per case in tests/cases"
+    echo "Clock-gate and memory-enable rules of the keyer RTL ($rtl_dir), one run per case in $cases"
     echo ""
     echo "keyer_clock       no keyer clock edge with ENABLE low, out of reset, once every generated valid"
     echo "                  has been clear for three cycles"

@@ -2,9 +2,10 @@
 # Power ratios of the keyer at full load, partial load and idle, from gate-level activity
 set -u -o pipefail
 
-work=${POWER_WORK:-build/checks/power}
-report=${POWER_REPORT:-build/checks/power.rpt}
-handoff=${POWER_HANDOFF:-build/views/power_report.txt}
+checks=${CHECKS_DIR:-build/checks}
+work=${POWER_WORK:-$checks/power}
+report=${POWER_REPORT:-$checks/power.rpt}
+handoff=${POWER_HANDOFF:-${VIEWS_DIR:-build/views}/power_report.txt}
 mkdir -p "$work"
 rm -f "$report" "$work"/*.fig "$work"/*.saif "$work"/*.log
 
@@ -28,7 +29,7 @@ rm -rf "$work/obj"
 verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN \
     --top-module keyer_power -j 4 --Mdir "$work/obj" -o keyer_power \
-    scripts/power_top.sv tb/keyer_tb.sv "$work/netlist.v" "$work/cells.v" \
+    scripts/power_top.sv "${CHECKS_TB:-tb/keyer_tb.sv}" "$work/netlist.v" "$work/cells.v" \
     "$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v "$models"/empty.v "$work/fakeram7_2048x39.v" \
     > "$work/build.log" 2>&1 || fail "Verilator build, see $work/build.log"
 

@@ -8,8 +8,8 @@ if [ "${1:-}" = "--cut" ]; then
     export SCAN_CUT_CHAIN=${2:?--cut needs a chain number}
     name=scan_shift_cut
 fi
-export SCAN_WORK=build/checks/$name
-report=build/checks/$name.rpt
+export SCAN_WORK=${CHECKS_DIR:-build/checks}/$name
+report=${CHECKS_DIR:-build/checks}/$name.rpt
 mkdir -p "$SCAN_WORK"
 rm -f "$report" "$SCAN_WORK"/*
 

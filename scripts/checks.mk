@@ -1,7 +1,13 @@
 # Own sign-off checks, included by the root Makefile
 
-CHECKS_DIR := build/checks
-CHECKS_RTL := $(sort $(wildcard rtl/*.v))
+# CHECKS_DIR, CHECKS_RTL, CHECKS_TB, CHECKS_CASES and SIGNOFF_OUT point the
+# checks at another build of the block, such as the ECO's.
+CHECKS_DIR ?= build/checks
+CHECKS_RTL ?= $(sort $(wildcard rtl/*.v))
+CHECKS_TB ?= tb/keyer_tb.sv
+CHECKS_CASES ?= tests/cases
+SIGNOFF_OUT ?= build/signoff/keyer
+export CHECKS_DIR CHECKS_TB CHECKS_CASES SIGNOFF_OUT VIEWS_DIR
 CHECKS_OPENROAD := openroad -no_init -exit -threads 2
 CHECKS_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_FLOW_DIR := $(if $(FLOW_DIR),$(FLOW_DIR),build/flow)
@@ -30,14 +36,16 @@ check-power:
 check-gated:
 	@mkdir -p $(CHECKS_DIR)
 	rm -f $(CHECKS_DIR)/gated_flops.rpt
-	FLOW_DIR=$(CHECKS_FLOW_DIR) CHECK_NETLIST=$(CHECK_NETLIST) $(CHECKS_OPENROAD) scripts/check_gated_flops.tcl \
+	FLOW_DIR=$(CHECKS_FLOW_DIR) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_REPORT=$(CHECKS_DIR)/gated_flops.rpt \
+	    $(CHECKS_OPENROAD) scripts/check_gated_flops.tcl \
 	    > $(CHECKS_DIR)/gated_flops.log 2>&1; cat $(CHECKS_DIR)/gated_flops.rpt
 	$(call checks_verdict,$(CHECKS_DIR)/gated_flops.rpt)
 
 check-slvt:
 	@mkdir -p $(CHECKS_DIR)
 	rm -f $(CHECKS_DIR)/slvt_share.rpt
-	FLOW_DIR=$(CHECKS_FLOW_DIR) CHECK_NETLIST=$(CHECK_NETLIST) $(CHECKS_OPENROAD) scripts/check_slvt_share.tcl \
+	FLOW_DIR=$(CHECKS_FLOW_DIR) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_REPORT=$(CHECKS_DIR)/slvt_share.rpt \
+	    $(CHECKS_OPENROAD) scripts/check_slvt_share.tcl \
 	    > $(CHECKS_DIR)/slvt_share.log 2>&1; cat $(CHECKS_DIR)/slvt_share.rpt
 	$(call checks_verdict,$(CHECKS_DIR)/slvt_share.rpt)
 
@@ -45,7 +53,8 @@ check-slvt:
 check-utilization:
 	@mkdir -p $(CHECKS_DIR)
 	rm -f $(CHECKS_DIR)/utilization.rpt
-	CHECK_DB=$(CHECK_DB) $(CHECKS_OPENROAD) scripts/check_utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; \
+	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECKS_DIR)/utilization.rpt $(CHECKS_OPENROAD) scripts/check_utilization.tcl \
+	    > $(CHECKS_DIR)/utilization.log 2>&1; \
 	    cat $(CHECKS_DIR)/utilization.rpt
 	$(call checks_verdict,$(CHECKS_DIR)/utilization.rpt)
 
@@ -111,7 +120,7 @@ check-utilization-fails:
 	    $(CHECKS_OPENROAD) scripts/check_utilization.tcl,utilization_fails,in a band: via of vin_valid)
 
 check-reset-fails:
-	$(call checks_reset_sim,$(filter-out rtl/reset_sync.v,$(CHECKS_RTL)) tests/cases/reset_sync_stuck.v,reset_fails)
+	$(call checks_reset_sim,$(filter-out %/reset_sync.v,$(CHECKS_RTL)) tests/cases/reset_sync_stuck.v,reset_fails)
 	@test "$$(tail -n 1 $(CHECKS_DIR)/reset_fails.rpt)" = FAIL || { echo "reset_fails: the check passed a bad input"; exit 1; }
 	@grep -q 'unknown control output' $(CHECKS_DIR)/reset_fails.rpt || { echo "reset_fails: failed for another reason"; exit 1; }
 	@echo "reset_fails: failed as expected"
@@ -125,7 +134,7 @@ check-gating-fails:
 	@rm -rf $(GATING_BAD_RTL) && mkdir -p $(GATING_BAD_RTL)
 	cp $(CHECKS_RTL) $(GATING_BAD_RTL)/
 	sed -i -f tests/cases/gating_keyer_enable_stuck.sed $(GATING_BAD_RTL)/line_control.v
-	@! cmp -s rtl/line_control.v $(GATING_BAD_RTL)/line_control.v || { echo "gating_fails: the sed script changed nothing"; exit 1; }
+	@! cmp -s $(filter %/line_control.v,$(CHECKS_RTL)) $(GATING_BAD_RTL)/line_control.v || { echo "gating_fails: the sed script changed nothing"; exit 1; }
 	$(call checks_expect_failure,scripts/check_gating.sh gating_fails $(GATING_BAD_RTL),gating_fails,violations of keyer_clock)
 
 # Hand-off figures

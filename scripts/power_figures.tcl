@@ -13,9 +13,11 @@ read_sdc constraints/keyer_func.sdc
 # estimated from its placement where it has one.
 set parasitics none
 if {[string match 6_final.* [file tail $netlist]]} {
-    set spef_files [glob -nocomplain build/views/keyer_SS.spef]
+    set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
+    set signoff_dir [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff/keyer"}]
+    set spef_files [glob -nocomplain $views_dir/keyer_SS.spef]
     if {[llength $spef_files] == 0} {
-        set spef_files [lsort [glob -nocomplain build/signoff/keyer/parasitics/*.spef]]
+        set spef_files [lsort [glob -nocomplain $signoff_dir/parasitics/*.spef]]
         set slow [lsearch -all -inline -regexp $spef_files {(?i)(ss|slow)[^/]*\.spef$}]
         if {[llength $slow]} {
             set spef_files $slow
