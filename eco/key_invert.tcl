@@ -155,8 +155,8 @@ set chains [read_chains $flow_dir/scan_chains.txt]
 
 # Insert a flop into a chain after another one
 # The new flop takes the scan input of the flop after it, which then takes
-# the new flop's output. The last flop of a chain is never taken, so every
-# scan_out keeps its driver.
+# the new flop's output net, so the QN net must be connected first. The last
+# flop of a chain is never taken, so every scan_out keeps its driver.
 proc chain_after {flop after} {
     global chains
     set after_name [$after getName]
@@ -170,9 +170,7 @@ proc chain_after {flop after} {
         }
         set next [find_inst [lindex $names [expr {$position + 1}]]]
         connect $flop SI [pin_net $next SI]
-        set output [add_net "eco_scan_[string map {\\ "" [ ""  ] "" . _ $ ""} [$flop getName]]"]
-        connect $flop QN $output
-        connect $next SI $output
+        connect $next SI [pin_net $flop QN]
         dict set chains $index [linsert $names [expr {$position + 1}] [$flop getName]]
         return $index
     }

@@ -95,14 +95,15 @@ output_ns = [0.0, 2.0]
 
 # Against release 1.1's database before fill
 # The block fills every row, so the filled database has no free site for the
-# new cells. The ECO starts before fill and fills again at the end, so the
-# filler cells are left out of the comparison. The two new registers are the
-# clock tree's only new sinks.
+# new cells. The ECO starts before fill and fills again at the end. The
+# comparison leaves the filler cells out by itself (an except on them
+# matches nothing), so they count in no figure. The two new registers are
+# the clock tree's only new sinks.
 [frozen]
 start = "build/flow/5_3_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_register_port.ctrl_q[5]$_DFF_P_", "u_settings_load.active_rest[275]$_DFF_P_"]
-reason = "fill is placed again after the ECO's cells; the CTRL staging and active KEY_INVERT registers are new sinks on existing gated clock leaves"
+except = ["u_register_port.ctrl_q[5]$_DFF_P_", "u_settings_load.active_rest[275]$_DFF_P_"]
+reason = "the CTRL staging and active KEY_INVERT registers are new sinks on existing gated clock leaves"
 
 # Own targets of the ECO, over logic cells
 [[goal]]
