@@ -83,7 +83,7 @@ check-scan:
 
 # Clock-gate and memory-enable rules on the RTL, over every test case
 check-gating:
-	scripts/check_gating.sh
+	scripts/check_gating.sh gating $(patsubst %/,%,$(dir $(firstword $(CHECKS_RTL))))
 	$(call checks_verdict,$(CHECKS_DIR)/gating.rpt)
 
 # Bad inputs
@@ -140,10 +140,12 @@ check-gating-fails:
 # Hand-off figures
 # The tables of doc/integration.rst and the power report are written from a
 # build. HANDOFF_RUN and HANDOFF_COMMIT name the run that made that build,
-# and HANDOFF_BUILD may point at a build kept elsewhere.
+# HANDOFF_BUILD may point at a build kept elsewhere, such as the ECO's, and
+# HANDOFF_SIGNOFF at its sign-off run.
 HANDOFF_RUN ?= r11
 HANDOFF_COMMIT ?= 8414cd3
 HANDOFF_BUILD ?= build
+HANDOFF_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/keyer
 HANDOFF_WORK ?= build/handoff
 HANDOFF_OPENROAD := openroad -no_init -exit -threads 1
 HANDOFF_SESSIONS := layout $(foreach corner,SS TT FF,$(foreach mode,func shift,$(corner)_$(mode)))
@@ -151,7 +153,7 @@ HANDOFF_SESSIONS := layout $(foreach corner,SS TT FF,$(foreach mode,func shift,$
 .PHONY: handoff-figures
 
 handoff-figures: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(session).fig)
-	$(PYTHON_EXE) scripts/handoff_figures.py --build $(HANDOFF_BUILD) --work $(HANDOFF_WORK) \
+	$(PYTHON_EXE) scripts/handoff_figures.py --build $(HANDOFF_BUILD) --signoff $(HANDOFF_SIGNOFF) --work $(HANDOFF_WORK) \
 	    --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) --tables doc/integration_tables.rst --power doc/power_report.rst
 
 # Each session reads the build afresh, so a figure file never outlives its build.
