@@ -17,3 +17,21 @@ keyer,setup_slack_ns,0.022429
 keyer,synth_cells,33956
 keyer,timed_endpoints,18580
 keyer,wire_length_um,179974
+keyer_invert,bench_latency_clocks,49
+keyer_invert,bench_pixels_per_clock,1
+keyer_invert,bench_window_end_ns,34108
+keyer_invert,bench_window_start_ns,11890
+keyer_invert,cell_area_um2,5243.89
+keyer_invert,core_area_um2,61971.1
+keyer_invert,die_area_um2,64140.6
+keyer_invert,excepted_endpoints,2216
+keyer_invert,exceptions,20
+keyer_invert,hold_slack_ns,0.006563
+keyer_invert,latency_spread_clocks,0
+keyer_invert,max_delays_ns,14.941
+keyer_invert,period_ns,0.941
+keyer_invert,power_mw,55.0606
+keyer_invert,setup_slack_ns,0.022338
+keyer_invert,synth_cells,33942
+keyer_invert,timed_endpoints,18588
+keyer_invert,wire_length_um,180267
