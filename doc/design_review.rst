@@ -152,3 +152,86 @@ coefficients, the switch between functional and shift mode, the memory row
 geometry, orientations, taps in the 16 um channels and pin counts (13 west,
 23 east, 63 north), the M7 reservation arithmetic, and the memory read,
 memory input setup and clock-gate enable paths.
+
+Key invert ECO
+--------------
+
+The plan of the key invert ECO on release 1.1 (specification, Key invert)
+had the same kind of reading, against the requirements, the
+specification, the RTL, the flow and the run records of release 1.1. It
+gave the cases K1 to K5, and the plan was fixed for each before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - high
+     - The finished block fills every row, so the first new XOR or flop
+       can only go where a filler sits, and a frozen placement that keeps
+       every start cell fails.
+     - The ECO starts from release 1.1's database before fill
+       (``5_3_eco.odb``), fills again at the end, leaves the filler cells
+       out of the comparison with a reason, and counts its own targets over
+       logic cells.
+     - Sign-off item ``frozen`` of ``signoff/keyer_invert.toml``, and the
+       goals on ``cells_added``, ``cells_moved`` and ``cells_removed``.
+   * - K2
+     - high
+     - Routing only the changed nets stopped three times at DRT-1231 on an
+       untouched SE pin in the register port, the unit that takes the new
+       bit. The only finished route took every wire off, about 40,000
+       nets against a target of 400, and left slew and hold misses on
+       untouched nets in run r10.
+     - The cause of DRT-1231 is found on release 1.1's ECO before the
+       changed-net route. The ECO routes only its changed nets and is
+       judged again after the route. If three well-founded attempts fail,
+       the whole-block route stands and the net target stays open.
+     - The ECO's route log, the goal on ``nets_rerouted``, the judge after
+       the route, and the sign-off items ``electrical`` and ``slack``.
+   * - K3
+     - medium
+     - A configuration must include the locked limits of its own name, so
+       ``signoff/keyer_invert.toml`` would fail the lock.
+     - None needed. A configuration of that name that includes the locked
+       ``signoff/keyer.limits.toml`` passes the lock.
+     - Sign-off item ``lock`` of ``signoff/keyer_invert.toml``, in CI too.
+   * - K4
+     - medium
+     - Cells taken from a new synthesis of the patched RTL carry counter
+       names that already exist in the database, and synthesis remaps the
+       saturate and read cones, so the patched netlist is not release
+       1.1's plus 20 cells.
+     - The ECO script writes its own cells. The two registers take the
+       names that synthesis gives them and every other new cell has an
+       ``eco_`` prefix. The patched synthesis is only the reference for
+       equivalence.
+     - Sign-off item ``equiv`` against the patched synthesis, and
+       ``frozen``.
+   * - K5
+     - medium
+     - The scan check compares each traced chain with release 1.1's chain
+       list, so two chains one flop longer fail. A nearest-chain rule can
+       put the ``clk_reg`` staging flop into a ``clk_pix`` chain, which the
+       floorplan check rejects and whose hop the shift constraints never
+       time for hold.
+     - The staging flop joins the ``clk_reg`` chain after ``ctrl_q[4]`` and
+       the active flop a ``clk_pix`` chain of the settings registers. The
+       ECO writes its own chain list, and the shift simulation runs against
+       it.
+     - ``check-scan`` on the ECO's build (``make eco-own-checks``), and
+       shift-mode hold in sign-off.
+
+The reading also found these parts sound: the three key examples and the
+rounding at 0xFFFF, the filter's exact pass-through with the filter off,
+the frame in which the new bit takes effect, ENABLE low, each reset alone,
+a ``CTRL`` write dropped while PENDING is set, scan shift and test mode
+through the existing gates, the crossing entries, whose bus names cover the
+new bits, setup through the XOR in the saturate stage, hold from the active
+flop, the clock slew added by two sinks, and the power against the 8.5 mW
+ceiling.

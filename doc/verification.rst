@@ -290,3 +290,64 @@ SLVT cells (16) and the views within 5 ps of the block at every corner.
 scan shift first failed in r08 on one chain, because the kit's flop
 primitives raced a neighbour clocked through fewer zero-delay buffers; it
 now runs the nonblocking flop models.
+
+Key invert ECO
+--------------
+
+Release 1.2 adds ``CTRL`` bit 5, KEY_INVERT, as an ECO on release 1.1.
+Release 1.1's RTL, model and testbench stay as they are, and the changes
+to them are the patches ``eco/rtl.patch``, ``eco/model.patch`` and
+``eco/tb.patch``. ``make eco-source`` applies them to a copy in
+``build/eco/src/`` and writes the test cases there with the patched model.
+The patched testbench differs only in the folder it reads its cases from,
+and ``eco/design.json`` describes the patched copy, with the twelfth run
+``invert``. ``signoff/keyer_invert.toml`` runs the bench, coverage and
+mutants on it, and CI runs its lock, design and bench.
+
+The patched model writes 32 of the 33 existing case files exactly as
+release 1.1's does. In ``regport`` a CTRL write of 0x7FFF now reads back
+as 0x003F, since bit 5 is stored. The new case ``invert`` (7,000 cycles,
+nine 64 x 3 frames, 1,367 output pixels, 45 register operations) checks:
+
+- KEY_INVERT on and off in alternate frames, with the filter, erode or
+  dilate and the shadow on, every output pixel bit-exact, and each frame's
+  first and last pixel different between the two polarities;
+- the read-back of bit 5, and a CTRL write dropped while PENDING is set,
+  read before and after;
+- a register reset alone, after which CTRL still reads bit 5;
+- a pixel reset alone during an inverted frame's output;
+- an update that enables the keyer with KEY_INVERT set.
+
+Note that a pixel reset clears ENABLE, and the next update copies every
+staged setting, so no port shows whether the active KEY_INVERT kept its
+value through the reset. The bench checks the frames around the reset,
+and the active register's lack of a reset is held by the sign-off items
+``equiv`` and ``rtl`` on the netlist, not by a test.
+
+The patched bench fails on release 1.1's RTL: runs ``regport`` (bit 5 reads
+as 0) and ``invert`` (20 errors, from the first read-back). Two planted
+bugs in ``tests/faults/`` act on the patched copy, and the run ``invert``
+catches both: ``key_invert_ignored`` (the key generator ignores the bit)
+and ``key_invert_not_read`` (bit 5 reads as 0).
+
+Results of ``signoff run signoff/keyer_invert.toml --record`` on the
+ECO's build of run r12: bench 16 of 16 items, lines 100%, branches 99.5%,
+mutants 28 of 30 and 18 of 20, faults 2 of 2, gate-level simulation 24 of
+24. The mutant draw put no mutant on the new logic, and the four survivors
+are release 1.1's.
+
+``make eco-own-checks`` runs every own check on the ECO's build, with the
+patched RTL, testbench and cases and the ECO's chain list, and
+``make eco-own-checks-fail`` runs each on its bad input. In run r12 every
+check passed: full load 7.238 mW, idle 5.8% and partial load 51.8% of full
+load, 98.9% of flops gated, 0.0% SLVT cells (18), utilization 52.51%, no
+shape in the M7 bands, the reset simulation clean, the shift simulation
+through all eight chains (chain 3 at 583 flops, chain 7 at 326), the
+gating rules with no violation in all twelve runs, and the views within
+5 ps of the block. Each failed on its bad input.
+
+Release 1.1's own model test ``model/test_model.py`` still expects the
+latency of 47 clocks that HTAPS = 9 gave, and fails one of its 16 tests at
+HTAPS = 13 (49 clocks). It is not part of CI or sign-off. The patched copy
+corrects it and adds the three worked examples of the specification's Key
+invert section, and all 20 of its tests pass there.
