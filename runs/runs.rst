@@ -124,3 +124,23 @@ Runs
      - 0
      - 32,536
      - r11_release_1_1.rst
+   * - r12
+     - 290e62c to a5446cf on r11's build (patched RTL)
+     - Key invert ECO on release 1.1's database before fill: three changed-net routes, views, then ``signoff run signoff/keyer_invert.toml --record`` (PASS) and the own checks
+     - +22.3 (SS, sign-off)
+     - 0
+     - +6.6 (FF, sign-off)
+     - 0
+     - 0
+     - 32,542
+     - r12_key_invert_eco.rst
+   * - r13
+     - 3a2a410 and 274de1c, clean clone on r11's build
+     - Release run of release 1.2: release 1.1's sign-off and own checks, then the ECO from patched synthesis to views, its sign-off and own checks, all with the release bars
+     - +22.3 (SS, sign-off)
+     - 0
+     - +6.6 (FF, sign-off)
+     - 0
+     - 0
+     - 32,542
+     - r13_release_1_2.rst

@@ -142,10 +142,10 @@ check-gating-fails:
 # build. HANDOFF_RUN and HANDOFF_COMMIT name the run that made that build,
 # HANDOFF_BUILD may point at a build kept elsewhere, such as the ECO's, and
 # HANDOFF_SIGNOFF at its sign-off run.
-HANDOFF_RUN ?= r11
-HANDOFF_COMMIT ?= 8414cd3
-HANDOFF_BUILD ?= build
-HANDOFF_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/keyer
+HANDOFF_RUN ?= r13
+HANDOFF_COMMIT ?= 274de1c
+HANDOFF_BUILD ?= build/eco
+HANDOFF_SIGNOFF ?= build/signoff/keyer_invert
 HANDOFF_WORK ?= build/handoff
 HANDOFF_OPENROAD := openroad -no_init -exit -threads 1
 HANDOFF_SESSIONS := layout $(foreach corner,SS TT FF,$(foreach mode,func shift,$(corner)_$(mode)))
