@@ -64,8 +64,9 @@ The testbench `tb/keyer_tb.sv` is locked together with the limits;
 **RTL freeze** is declared at commit 2b16b8a, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
 failing test, and are made as ECOs with their patches in `eco/`, as
-release 1.2's key invert is. The outline is frozen with it, at 52% utilization of the
-scan-ready netlist, and the lock holds it (die_area_um2 at most 64,141):
+release 1.2's key invert is. The outline is frozen with it, at 52%
+utilization of the scan-ready netlist, and the lock holds it
+(die_area_um2 at most 64,141):
 
 | Outline | Value |
 |---|---|
@@ -167,8 +168,7 @@ Closed:
   full-load ceiling of 8.5 mW in `check-power`, met at 7.236 mW, the ECO's
   two misses of r10 found and mended, the whole sign-off with `--record`
   (PASS) and the release run (PASS), and the hand-off tables and power
-  report made again from that build.
-
+  report made again from that build;
 - the key invert ECO, release 1.2 (runs r12 and r13): `CTRL` bit 5 in
   the specification, interface and integration notes; the RTL, model and
   testbench patches and the new bench run; the layout ECO on release
@@ -176,6 +176,7 @@ Closed:
   release 1.1's DRT-1231 stop was found; its own sign-off configuration
   with `[frozen]` and the own targets; the own checks on its build; and
   the release run (PASS for both configurations).
+
 Open:
 
 - Release 1.1's own ECO (`flow/eco.tcl`) still routes the whole block
