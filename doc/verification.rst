@@ -336,6 +336,17 @@ mutants 28 of 30 and 18 of 20, faults 2 of 2, gate-level simulation 24 of
 24. The mutant draw put no mutant on the new logic, and the four survivors
 are release 1.1's.
 
+Two review draws on the patched copy (``--seed 2`` and ``--seed 3``, run
+r12, ``runs/r12/mutant_review.txt``) show that the bench is weaker than
+the default draw says. Seed 2 caught 27 of 30 and 16 of 20, within the
+bars. Seed 3 caught 25 of 30 over all modules, under the bar of 85%, and
+17 of 20 in control. All 15 survivors lie in release 1.1's logic: the
+line controller's windows and flags, the memory sequencers' slots, a clock
+gate and a carry-save adder. None of them has been traced yet, and the
+tests they call for are not written. The one mutant that a review draw
+put on the new logic (the key generator's ``invert`` stuck at 0) was
+caught by the run ``invert``.
+
 ``make eco-own-checks`` runs every own check on the ECO's build, with the
 patched RTL, testbench and cases and the ECO's chain list, and
 ``make eco-own-checks-fail`` runs each on its bad input. In run r12 every
