@@ -337,15 +337,45 @@ mutants 28 of 30 and 18 of 20, faults 2 of 2, gate-level simulation 24 of
 are release 1.1's.
 
 Two review draws on the patched copy (``--seed 2`` and ``--seed 3``, run
-r12, ``runs/r12/mutant_review.txt``) show that the bench is weaker than
-the default draw says. Seed 2 caught 27 of 30 and 16 of 20, within the
-bars. Seed 3 caught 25 of 30 over all modules, under the bar of 85%, and
-17 of 20 in control. All 15 survivors lie in release 1.1's logic: the
-line controller's windows and flags, the memory sequencers' slots, a clock
-gate and a carry-save adder. None of them has been traced yet, and the
-tests they call for are not written. The one mutant that a review draw
-put on the new logic (the key generator's ``invert`` stuck at 0) was
-caught by the run ``invert``.
+r12, ``runs/r12/mutant_review.txt``) showed the bench weaker than the
+default draw said: seed 3 caught 25 of 30 over all modules, under the bar
+of 85%, and seed 2 27 of 30 and 16 of 20. All 15 survivors lay in release
+1.1's logic. After release 1.2 (commit 446a08f), the case ``invert`` gained
+stimulus for five of them, and grew from 7,000 to 11,667 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Stimulus that shows it
+   * - ``error_event[3]`` dropped from the error gate's enable
+     - An SOL too early, no line after it until the next frame, and
+       ``STATUS`` read again 200 cycles after it is cleared
+   * - ``frame_done`` one cycle early
+     - A stray VALID and SOL during the last issued line (EXTRA_LINE)
+   * - ``stage_valid`` not cleared by an SOF
+     - An SOF in the middle of issued line 0 that takes an update clearing
+       ENABLE
+   * - ``take_line | issue_line`` lost from ``front_next``
+     - A line whose ``vin_valid`` is high on its first sample only
+   * - One carry bit of HCOEF[2]'s product
+     - A flat key of 43004 through HCOEF[2] = 3 alone, 12 below the step
+       from 31 to 32 at the port
+
+The other ten change no port. Two are release 1.1's known survivors
+(above). Three keep the line-clock gate open where ``|stage_valid`` or
+the keyer clock already do, so only clock power changes. One adds a read
+of a vertical memory that no line select uses. The previous-sample
+register of the shadow loads half a clock early only in cycles whose value
+the shadow select never reads. One leaves the edge fill of a delay stage
+that has left the window before the first output pixel. An extra erode
+window load after a cut is overwritten by the next line's first load, and
+``low_half`` set by a cut reaches only a register whose load the same cut
+clears. With the new stimulus the default draw still catches 28 of 30 and
+18 of 20, seed 2 28 of 30 and 17 of 20, and seed 3 28 of 30 and 17 of 20.
+The one mutant that a review draw put on the new logic (the key
+generator's ``invert`` stuck at 0) is caught by the run ``invert``.
 
 ``make eco-own-checks`` runs every own check on the ECO's build, with the
 patched RTL, testbench and cases and the ECO's chain list, and

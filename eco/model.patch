@@ -45,7 +45,7 @@
          key = vertical_filter(key, settings.vcoef)
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -857,6 +857,84 @@
+@@ -857,6 +857,145 @@
      return case.build(directory, model)
  
  
@@ -121,6 +121,67 @@
 +    frame(update(dilate | invert))
 +    frame(update(dilate))
 +
++    def status(cycle, bits):
++        case.read(cycle, km.STATUS, intent=bits)
++        case.write(cycle, km.STATUS, km.STICKY_MASK)
++        case.read(cycle, km.STATUS, intent=0)
++        if case.length < cycle + 40 + UPDATE_AHEAD + 40:
++            case.idle(cycle + 40 + UPDATE_AHEAD + 40 - case.length)
++
++    # Line 1 valid on its first sample only, and a stray SOL during the
++    # last issued line
++    update(erode | invert)
++    luma = noise_picture(random, lines, width)
++    luma[1, :2] = (1023, 0)
++    sof = case.line(luma[0], period, sof=True)
++    case.line(luma[1], period, valid=1)
++    case.line(luma[2], period)
++    case.idle(4 * period)
++    case.last_sof = sof
++    stray = sof + 5 * period + K + 30
++    case.mark(stray, km.STIM_VALID | km.STIM_SOL)
++    status(stray + STATUS_WAIT,
++           (1 << km.WIDTH_CHANGE) | (1 << km.EXTRA_LINE))
++
++    # An SOL too early, and no line after it until the next frame. The
++    # status is read again 200 cycles after the clear, because an error
++    # pulse that outlived its cycle would set the bit again by then.
++    luma = noise_picture(random, 2, width)
++    sof = case.line(luma[0], width + 20, sof=True)
++    case.line(luma[1][:8], period)
++    case.last_sof = sof
++    cycle = sof + width + 20 + STATUS_WAIT
++    case.read(cycle, km.STATUS, intent=1 << km.SHORT_PERIOD)
++    case.write(cycle, km.STATUS, km.STICKY_MASK)
++    case.read(cycle + 200, km.STATUS, intent=0)
++    case.idle(cycle + 240 - case.length)
++
++    # Flat key of 43004 through HCOEF[2] = 3 alone. The horizontal sum with
++    # its rounding constant sits 12 below the step from 31 to 32, so one
++    # wrong carry bit (32) in that product moves the port code from 0 to 1.
++    # Its SOF is early for the frame above.
++    registers = {km.HCOEF + i: 0 for i in range(HTAPS)}
++    registers.update({km.HCOEF + 2: 3, km.CLIP: 64, km.GAIN: 721})
++    case.idle(UPDATE_AHEAD + OPERATION_CYCLES * (len(registers) + 1) + 20)
++    ctrl = km.CTRL_ENABLE | km.CTRL_FILTER | invert
++    case.program_before(case.length, registers, ctrl)
++    sof = case.frame(np.full((lines, width), 189), period)
++    status(sof + QUIET_AFTER + 20, 1 << km.EARLY_SOF)
++
++    # SOF in the middle of issued line 0, taking an update that clears
++    # ENABLE, so no new line follows the cut
++    period_long = 420
++    luma = noise_picture(random, lines, width)
++    sof = case.line(luma[0], period_long, sof=True)
++    for row in range(1, lines):
++        case.line(luma[row], period_long)
++    case.last_sof = sof
++    early = sof + 3 * period_long + 20
++    case.program_before(early, {}, ctrl & ~km.CTRL_ENABLE)
++    case.idle(early - case.length)
++    case.frame(noise_picture(random, lines, width), period)
++    status(early + QUIET_AFTER + 20, 1 << km.EARLY_SOF)
++
 +    case.idle(100)
 +    case.read(case.length - 60, km.STATUS, intent=0)
 +    case.read(case.length - 60, km.FRAMES)
@@ -130,7 +191,7 @@
  def output_code(value):
      return np.minimum(1023, (value + 32) >> 6)
  
-@@ -1027,6 +1105,7 @@
+@@ -1027,6 +1166,7 @@
          "violations": lambda: violations_case(arguments.out, model),
          "datapath": lambda: datapath_case(arguments.out, model),
          "testmode": lambda: testmode_case(arguments.out, model),

@@ -197,11 +197,13 @@ Open:
   the register's lack of a reset rests on `equiv` and `rtl`.
 - The mutant draw on the patched RTL put no mutant on the new logic; the
   two planted bugs of the ECO stand in for it. Two review draws found the
-  bench weaker than the default draw says: `--seed 3` caught 25 of 30
-  over all modules, under the bar of 85% (`--seed 2`: 27 of 30, 16 of
-  20). All 15 survivors lie in release 1.1's logic (line controller,
-  memory sequencers, a clock gate, a carry-save adder) and are not yet
-  traced or answered with tests (`runs/r12/mutant_review.txt`).
+  bench weaker than the default draw said (`--seed 3`: 25 of 30 over all
+  modules, under the bar of 85%), with all 15 survivors in release 1.1's
+  logic. After release 1.2, the ECO's case `invert` gained stimulus for
+  five of them, and each review draw now catches 28 of 30 and 17 of 20;
+  the other ten change no port (`doc/verification.rst`, Key invert ECO).
+  Release 1.1's own bench and release 1.2's tagged commit keep the weaker
+  cases.
 - Release 1.1's model self-test, `model/test_model.py`, fails one of its
   16 tests: it still expects the latency of 47 clocks that HTAPS = 9 gave
   (49 at HTAPS = 13). It is not part of CI or sign-off, and the ECO's
