@@ -363,7 +363,8 @@ stimulus for five of them, and grew from 7,000 to 11,667 cycles:
      - A flat key of 43004 through HCOEF[2] = 3 alone, 12 below the step
        from 31 to 32 at the port
 
-The other ten change no port. Two are release 1.1's known survivors
+By reading the RTL, the other ten change no port, but this is not
+proven. Two are release 1.1's known survivors
 (above). Three keep the line-clock gate open where ``|stage_valid`` or
 the keyer clock already do, so only clock power changes. One adds a read
 of a vertical memory that no line select uses. The previous-sample

@@ -201,7 +201,8 @@ Open:
   modules, under the bar of 85%), with all 15 survivors in release 1.1's
   logic. After release 1.2, the ECO's case `invert` gained stimulus for
   five of them, and each review draw now catches 28 of 30 and 17 of 20;
-  the other ten change no port (`doc/verification.rst`, Key invert ECO).
+  by reading the RTL, not by proof, the other ten change no port
+  (`doc/verification.rst`, Key invert ECO).
   Release 1.1's own bench and release 1.2's tagged commit keep the weaker
   cases.
 - Release 1.1's model self-test, `model/test_model.py`, fails one of its
