@@ -223,3 +223,10 @@ register on the right.
 Not checked here: the mutant draw put no mutant on the new logic, and
 the ECO's flow view of hold on the new paths carries no derate (sign-off's
 does, and passed).
+
+Two review draws of mutants on the patched copy (``--seed 2`` and
+``--seed 3``) left 15 survivors, all in release 1.1's logic, and seed 3
+caught only 25 of 30 over all modules. After release 1.2, the case
+``invert`` gained stimulus for five of them, and both draws now catch 28
+of 30 (``runs/r12/mutant_review.txt``, and ``doc/verification.rst``, Key
+invert ECO).
