@@ -86,23 +86,59 @@ M2 spacings on clock nets that the ECO had not touched (for example
 of the 766 involves one of the 239 nets that carry the tree's
 double-spacing rule (``CTS_NDR_*``), and the other 26 lay around the new
 cells. So the router reads the kept wires of those clock nets at their
-pins as closer than their rule allows. It cannot mend them without
-taking the tree's wires up, and while it tries, it rips up untouched nets
-around them. A route of a handful of register-port nets on the same
-database, with nothing added, read 777 and then 765 violations of the
-same kind and stopped at DRT-1231 on ``u_register_port.shadow_x_q[1]/SI``,
-an untouched pin, in its third pass. So the persistent spacings on the
-rule's nets keep the router ripping up their neighbourhood until it
-reaches a pin for which the incremental route worked out no access point.
-A whole-block route takes every wire up, the tree's included, and its own
-check found no violation after it. Why the same wires read as too close
-once they are kept is not known.
+pins as closer than their rule allows, and cannot mend them without
+taking the tree's wires up. A whole-block route takes every wire up, the
+tree's included, and its own check found no violation after it. Why the
+same wires read as too close once they are kept is not known.
+
+DRT-1231 itself has a second cause, found with hand-written probes and
+route tries outside the build (not committed), at four threads. A kept
+wire that is split exactly on the edge between two of the router's work
+regions, inside a pin of its own net, stops the route when that region is
+worked: the region past the split takes the pin in through the stub but
+holds none of its access points. In release 1.1's ECO the wire was the
+SE branch ``net3149``, split at x = 123.690 um, 11 nm inside the M2 pin of
+``g_hcoef[0].coef_q[7]``, on an edge of the first pass, which visits every
+region. So that route stopped whatever nets had changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Start
+     - Wires taken off
+     - Result
+   * - Release 1.1's ECO as run in r10
+     - its 85 changed nets
+     - DRT-1231 at ``coef_q[7]/SE`` in the first pass, as in r10
+   * - ``5_2_route.odb``, no edits
+     - 14 of those nets
+     - the same stop
+   * - the same
+     - those and ``net3149``
+     - first and second passes complete
+   * - ``5_3_eco.odb``, no edits
+     - 7 register-port nets
+     - DRT-1231 at ``shadow_x_q[1]/SI`` in the third pass, where
+       ``_03562_`` is split on an edge of that pass
+   * - the same
+     - those and the 20 nets split inside a pin of their own
+     - 952, 787, 774, 5 and 0 violations, every net routed, 66 minutes
+
+Release 1.1's final database has 20 such split nets, none on an edge of
+the first pass, and release 1.0's route had 21, none on such an edge
+either, which fits its ECO routing cleanly. The NDR spacings above keep
+later passes working over the whole die, so they reach these splits.
 
 The ECO therefore takes the rule off the kept clock nets for the route and
 puts it back afterwards. None of the changed nets carries it, and the
 kit's spacing, which sign-off's DRC judges, still holds for every wire.
 The second try then ended with no violation after four passes in 14
-minutes (302, 24, 23 and 0 violations).
+minutes (302, 24, 23 and 0 violations), whose later passes worked only
+near the new cells and met no split. The ECO does not take the split nets'
+wires off, so a later ECO whose violations lie near one of the 20 can
+still stop at DRT-1231. Scanning the start database for such splits and
+routing those nets again too is not written.
 
 Other findings
 --------------

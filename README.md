@@ -184,10 +184,15 @@ Open:
   is frozen. The key invert ECO routes only its changed nets.
 - The router reads the kept wires of the 239 clock nets with the tree's
   double-spacing rule as 766 M1 and M2 spacings at their pins, which it
-  cannot mend, and then stops at DRT-1231 or never converges. The ECO
-  takes the rule off those nets for its route only. Sign-off's DRC, which
-  judges the kit's rules, is clean, but the rule itself is not met there
-  in the router's reading (run r12).
+  cannot mend, so a changed-net route never converges. The ECO takes the
+  rule off those nets for its route only. Sign-off's DRC, which judges
+  the kit's rules, is clean, but why the router reads the kept wires so
+  is not known.
+- DRT-1231 comes from a kept wire split on the edge of a router work
+  region inside a pin of its own net (run r12). Release 1.1's final
+  database has 20 such nets; the key invert ECO's route met none, but a
+  later ECO can. Taking those nets' wires off too routed clean in a trial;
+  the ECO does not yet do it.
 - Should an ECO's judge after the route find a miss, the flow stops there;
   a second round of repair in a fresh session is not written. It did not
   trigger in r11 or r13.
