@@ -15,7 +15,7 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set)
 endif
 
-.PHONY: synth floorplan pdn place ci ci-flow check-placed test-checks signoff signoff-early FORCE
+.PHONY: synth floorplan pdn place ci ci-flow check-placed test-checks model-test signoff signoff-early FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
@@ -107,14 +107,19 @@ test-checks: $(FLOW_DIR)/3_1_global_place.odb
 	$(call expect_failure,$(call check_floorplan,$(FLOW_DIR)/tests/broken_floorplan.odb,flow/settings.tcl,1),broken_floorplan,FLOORPLAN CHECK FAIL)
 	$(call expect_failure,$(call check_floorplan,$<,tests/cases/narrow_channel_settings.tcl,1),narrow_channel_settings,setting channel_width)
 
-# Continuous integration: function checks, the same on the key invert ECO's
+# Continuous integration: the model self-tests, function checks, the same on the key invert ECO's
 # patched copy, the flow through global placement with its checks, and the
 # early sign-off run on the placed database.
-ci: eco-source
+ci: eco-source model-test
 	signoff run signoff/keyer.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	signoff run signoff/keyer_invert.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco
 	$(MAKE) ci-flow test-checks
 	signoff run signoff/keyer.toml -j $(THREADS) --early $(FLOW_DIR)/3_1_global_place.odb --out build/signoff-ci-early
+
+# Reference model self-tests, release 1.1's and the patched copy's
+model-test: eco-source
+	python3 model/test_model.py
+	python3 $(ECO_SOURCE)/model/test_model.py
 
 # Whole sign-off: release 1.1 built to GDS and the views, its sign-off and
 # own checks with their runs on bad inputs, then the key invert ECO built on

@@ -245,12 +245,3 @@
  # Rounding half up in each pass
  
  def test_horizontal_rounding_half_up():
-@@ -197,7 +234,7 @@
-     model = km.CycleModel()
-     expected, _, _ = model.run(stim, program(registers, 0))
-     k = km.latency()
--    assert k == 47
-+    assert k == 49
-     starts = np.nonzero(expected & km.EXP_SOL)[0].tolist()
-     # line 0 from input line 3, the others issued one period apart
-     assert starts == [600 + 3 * period + k, 600 + 4 * period + k,

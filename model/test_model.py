@@ -197,7 +197,7 @@ def test_cycle_latency_and_issued_lines():
     model = km.CycleModel()
     expected, _, _ = model.run(stim, program(registers, 0))
     k = km.latency()
-    assert k == 47
+    assert k == 43 + (km.HTAPS - 1) // 2 == 49
     starts = np.nonzero(expected & km.EXP_SOL)[0].tolist()
     # line 0 from input line 3, the others issued one period apart
     assert starts == [600 + 3 * period + k, 600 + 4 * period + k,
