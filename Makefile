@@ -15,7 +15,7 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set)
 endif
 
-.PHONY: synth floorplan pdn place ci ci-flow check-placed test-checks model-test signoff signoff-early FORCE
+.PHONY: synth floorplan pdn place ci ci-flow check-placed test-checks model-test signoff signoff-1.1 signoff-1.2 signoff-early FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
@@ -121,20 +121,30 @@ model-test: eco-source
 	python3 model/test_model.py
 	python3 $(ECO_SOURCE)/model/test_model.py
 
-# Whole sign-off: release 1.1 built to GDS and the views, its sign-off and
-# own checks with their runs on bad inputs, then the key invert ECO built on
-# it and signed off the same way. Every part runs even when an earlier one
+# Whole sign-off of the newest release, 1.3. Releases 1.1 and 1.2 are built
+# to their views first, since 1.3 starts from 1.2's database and 1.2 from
+# 1.1's, then the spare-cell ECO is built on them, the clock rule is
+# measured on all three, and release 1.3 is signed off with its own checks
+# and their runs on bad inputs. Every part runs even when an earlier one
 # fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--release runs the sign-off with the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: views
+signoff: views eco-views spare
+	status=0; \
+	$(MAKE) -k clock-spacing-releases || status=1; \
+	$(MAKE) spare-signoff || status=1; \
+	exit $$status
+
+# Earlier releases signed off again, each with its own checks
+signoff-1.1: views
 	status=0; \
 	signoff run signoff/keyer.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-fail || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+signoff-1.2: eco-signoff
 
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/keyer.toml -j $(THREADS) --early $< --out build/signoff-early
@@ -144,3 +154,4 @@ FORCE:
 include flow/backend.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/spare.mk

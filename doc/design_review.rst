@@ -235,3 +235,79 @@ through the existing gates, the crossing entries, whose bus names cover the
 new bits, setup through the XOR in the saturate stage, hold from the active
 flop, the clock slew added by two sinks, and the power against the 8.5 mW
 ceiling.
+
+Spare cells
+-----------
+
+The plan to add spare cells to release 1.2 (specification, Spare cells)
+was read by one reader with no part in it, against the requirements, the
+README, the key invert ECO's script, configuration and run record, the
+project's own check scripts, the kit's cell list and the sign-off
+command's notes. It gave the cases P1 to P5, and the plan was fixed for
+each before the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The scan check fails on any flop with an SI pin outside a chain, so
+       spare SDFHx1 flops kept out of the chains fail the release's own
+       checks. A later fix that stitches a spare after a flop of another
+       leaf left +1.5 ps of shift hold in run r12.
+     - The scan check passes over a ``spare_*`` flop whose CLK, D, SI and
+       SE are tied low, and still fails on one that is not. The
+       integration notes list, for each cluster, the nearest gated and
+       free clock leaves, their slew headroom at TT and the chain flop on
+       each.
+     - ``check-scan`` on release 1.3's build, its bad input
+       ``check-scan-spare-fails``, and the leaves table in
+       ``doc/integration.rst``.
+   * - P2
+     - high
+     - With the double-spacing rule kept on, a trial of run r12 stayed near
+       780 violations for three passes and took 66 minutes. The router
+       takes up clock wires, which FIXED and dont_touch do not hold, while
+       ``[frozen]`` judges only the tree's cells, places and sinks, so
+       slew, insertion delay and latency could move unseen.
+     - A rule-on route of release 1.2's database on a copy comes first and
+       records the clock nets that it takes up. Those nets are counted in
+       the nets budget, every clock net keeps its rule, and the clock
+       figures are compared with release 1.2's.
+     - The route log and its list of clock nets taken up,
+       ``nets_rerouted``, ``check-clock-spacing`` on releases 1.1, 1.2 and
+       1.3, and the clock figures against release 1.2 (run r14).
+   * - P3
+     - medium
+     - A square grid that keeps every logic cell within 25 um needs a
+       25 um pitch: about 68 clusters and 1,430 cells (3.8%).
+     - Staggered rows in the logic band and one column in each memory
+       channel with a smaller mix, derived from the floorplan and written
+       in the specification before the first placement. The cells-added
+       goal comes from that count.
+     - ``check-spare-distance`` on the final database, and
+       ``cells_added``.
+   * - P4
+     - medium
+     - Hold is +6.6 ps at FF in both modes, the route touches nets over
+       the whole die, and the judge after the route only stops, so a hold
+       miss at sign-off would end the release.
+     - A second repair round, written before the first route, runs in a
+       session of its own on extracted parasitics with sign-off's 5%
+       derate. It adds buffers and sizes only its own new cells, and its
+       buffers count in the cells added.
+     - ``eco/spare_repair.tcl``, sign-off hold at FF in both modes, and
+       ``cells_added``.
+   * - P5
+     - medium
+     - The first mix names OA21x1, which the kit lacks, so the script
+       would stop at the first cluster.
+     - The mix takes OA21x2, and the script looks every master up before
+       it places anything.
+     - The log of ``eco/spare_place.tcl``.

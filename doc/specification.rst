@@ -536,6 +536,270 @@ the unreserved tracks, and an M8 and M9 mesh, with the supply pins on M9.
 Static drop must stay within 3% of 0.63 V (18.9 mV) on each rail at SS,
 with 3 mW counted for each memory.
 
+Spare cells
+-----------
+
+Release 1.3 carries spare cells, so that a fix found after the base layers
+are frozen can be made in the metal layers alone. They sit in 54 clusters of
+21 or 13 cells, 942 cells in all, which is 2.50% of the 37,609 logic cells
+(taps and memories left out) of release 1.2. Every logic cell must lie
+within 25 um (Manhattan) of a cluster centre, and the centre of a cluster is
+the centroid of its placed cells. ``eco/spare_place.tcl`` adds the spares
+to release 1.2's routed database before fill, ahead of release 1.3's route.
+The figures in this section come from that script's run on release 1.2's
+database, made before any route. The 942 cells are the cells-added figure
+that release 1.3 is held to, apart from the buffers of its repair rounds.
+
+Mix
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Cell
+     - Band
+     - Channel
+     - Use
+   * - SDFHx1
+     - 2
+     - 2
+     - A new or retimed register
+   * - NAND2x1
+     - 4
+     - 2
+     - Any small function
+   * - NOR2x1
+     - 4
+     - 2
+     - Any small function
+   * - INVx2
+     - 2
+     - 1
+     - Polarity
+   * - XNOR2x1
+     - 2
+     - 2
+     - Compare, or invert under control
+   * - AO21x1
+     - 1
+     - 1
+     - A mux or a gated term in one cell
+   * - OA21x2
+     - 1
+     - 0
+     - A gated term (the kit has no OA21x1)
+   * - AOI22x1
+     - 1
+     - 0
+     - A mux in one cell
+   * - BUFx4
+     - 2
+     - 1
+     - A repair buffer on a changed net
+   * - TIEHIx1
+     - 1
+     - 1
+     - Holds the cluster's inputs high
+   * - TIELOx1
+     - 1
+     - 1
+     - Holds the cluster's inputs low
+   * - Total
+     - 21
+     - 13
+     -
+
+The channels hold only the read capture registers, the write-data registers
+and the address counters of their memories. A fix there is a register, a
+counter bit or a bypass mux, so a channel cluster keeps both registers, the
+XNOR pair and the AO21, and has half the simple gates and buffers and no
+AOI22 or OA21. Every spare is RVT, the flavour of 4,008 of the block's
+4,401 SDFHx1 flops (the rest are LVT). A spare register then times like the
+registers that it stands in for, and RVT is also the least leaky flavour
+that the block uses.
+
+Arrangement
+~~~~~~~~~~~
+
+The clusters are derived from the floorplan in the database. The rows above
+the memory row form the logic band, the rows in the gap of each facing pair
+form a channel, and the script stops if any other row exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 10 10 16 10
+
+   * - Region
+     - Rows, x and y (um)
+     - Free sites
+     - Margin (um)
+     - Clusters
+     - Pitch (um)
+     - Planned reach (um)
+   * - Band
+     - 2.16 to 251.10, 170.10 to 251.10
+     - 76.6%
+     - 1.82
+     - 30
+     - 26.39 between rows, 35.30 along a row
+     - 22.92
+   * - V0, V1 channel
+     - 23.60 to 37.37, 2.16 to 170.10
+     - 96.6%
+     - 1.35
+     - 6
+     - 27.99
+     - 20.84
+   * - V2, V3 channel
+     - 84.24 to 98.06, 2.16 to 170.10
+     - 90.4%
+     - 1.40
+     - 6
+     - 27.99
+     - 20.86
+   * - E0, E1 channel
+     - 144.94 to 158.71, 2.16 to 170.10
+     - 86.6%
+     - 1.43
+     - 6
+     - 27.99
+     - 20.84
+   * - S0, S1 channel
+     - 205.58 to 219.35, 2.16 to 170.10
+     - 95.4%
+     - 1.36
+     - 6
+     - 27.99
+     - 20.84
+
+The legalizer moves a cluster's cells onto free sites around their planned
+spots, so the centroid can drift from the planned centre. A band cluster has
+2.52 um2 of cells. With 76.6% of the band's sites free it spreads over about
+2.52 / 0.766 = 3.3 um2, a square of 1.82 um. Its centroid stays within half
+that side of the planned centre on each axis, so we take the side as the
+margin and plan the band to a radius of 25 - 1.82 = 23.18 um. A channel
+cluster has 1.76 um2 of cells, which gives margins of 1.35 to 1.43 um.
+
+In a staggered lattice with in-row pitch a and row pitch p, every other row
+shifted by a/2, no point is further than (a/2 + p)/2 from a centre. So a = 2R
+and p = R cover the plane at radius R with one cluster for every 2R x R of
+area, half as many clusters as a square grid of pitch R. In the band the
+outer rows and the row ends sit half a margin (e = 0.91 um) inside the
+edges, so that a cluster stays on the band's rows. A point on the west or east edge is then within
+e + (a/2 + p)/2 of a centre, and a corner within a/2 + 2e. Four rows over
+the 79.18 um between the outer rows give p = 26.39 um, which leaves a/2 at
+most 18.15 um, so each row takes seven pitches of 35.30 um over 247.12 um.
+The first and third rows from the south hold eight clusters from
+x = 3.07 um to 250.19 um, and the second and fourth hold seven, shifted by
+17.65 um. The rows lie at y = 171.01, 197.40, 223.80 and 250.19 um. Five rows
+would need 33 clusters and three rows 77.
+
+Each channel holds one column down its middle (x = 30.48, 91.15, 151.82 and
+212.46 um). A cluster covers half the column pitch plus half the channel's
+width, so the pitch may be at most 2 x 23.6 - 13.8 = 33.4 um, and the
+167.94 um of channel take six clusters, 27.99 um apart, from y = 16.16 um to
+156.11 um. Five clusters would reach 16.79 + 6.89 = 23.68 um, just over the
+radius. A rough count that takes the whole 25 um as the radius and leaves
+out the band's edges gives about 44 clusters. At 25 um this construction
+gives 26 band clusters and five for each channel, 46 in all, so the margins
+cost the other eight.
+
+The script samples the middle of every row each 0.25 um against all centres
+and stops if the planned reach of a region exceeds its radius. Each
+cluster's cells are laid out as a block of rows around the centre (six rows
+in the band, five in a channel), widest cells first, and are then legalized
+with every start cell locked, as in the key invert ECO. The script stops if
+a centroid then lies further from its planned centre than its margin.
+
+On release 1.2's database the largest move of a spare from its planned spot
+was 2.38 um (``spare_b18_SDFHx1_1``) and the largest centroid shift 0.77 um.
+``check_placement`` passed, no start cell moved and no start net changed,
+and the run took 46 s on 8 threads. ``scripts/check_spare_distance.tcl``
+measures the reach on a database. On the placed database the farthest logic
+cell lies 22.47 um from its nearest centre (``hold3748`` on the west edge,
+nearest to b15). The check fails on release 1.2's own database, which holds
+no spares, and on a copy with cluster b11 taken out (2,836 cells beyond
+25 um, the farthest at 39.42 um). The reach on release 1.3's final database
+is measured after its route and repair, which had not been run when these
+figures were taken.
+
+Ties
+~~~~
+
+Every input of a spare is tied to its cluster's TIEHIx1 or TIELOx1 in the
+state in which the cell leaks least, and every output is left open. The
+state is read from the ``leakage_power`` entries of the TT RVT Liberty, each
+of which gives the leakage in one state of the cell's pins. The flop is the
+exception. Its CLK, D, SE and SI are all tied low, so that it never takes a
+clock edge and the scan check can tell a spare flop by its tied CLK, SI and
+SE. Its stored value is unknown, so its figure is the higher of its two
+stored states. With CLK high it would leak 243.07 pW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 24 24
+
+   * - Cell
+     - Tied state
+     - Leakage tied (pW, TT)
+     - Leakage in worst state (pW, TT)
+   * - NAND2x1
+     - A, B low
+     - 53.96
+     - 109.35
+   * - NOR2x1
+     - A, B high
+     - 31.17
+     - 107.38
+   * - INVx2
+     - A high
+     - 97.98
+     - 106.65
+   * - XNOR2x1
+     - A, B high
+     - 210.77
+     - 247.17
+   * - AO21x1
+     - A1, A2, B high
+     - 74.41
+     - 157.18
+   * - OA21x2
+     - A1, A2, B low
+     - 141.46
+     - 206.17
+   * - AOI22x1
+     - A1, A2, B1, B2 high
+     - 68.47
+     - 219.44
+   * - BUFx4
+     - A low
+     - 231.52
+     - 245.97
+   * - SDFHx1
+     - CLK, D, SE, SI low
+     - 303.91
+     - 326.87
+
+In a band cluster each tie cell then drives 21 inputs. In a channel cluster
+the TIEHIx1 drives 12 and the TIELOx1 13.
+
+Names
+~~~~~
+
+Band clusters are b00 to b29, numbered west to east from the southern row.
+Channel clusters are m00 to m23, six to a channel, from the V0, V1 channel
+eastwards and south to north within a channel. A spare is named
+``spare_<cluster>_<cell>_<n>``, where the cell is the kit's cell name
+without its library suffix and n counts that cell in the cluster from 0.
+So ``spare_b03_NAND2x1_2`` is the third NAND2x1 of cluster b03, and the
+underscore keeps the drive strength and the count apart. The tie nets are
+``spare_<cluster>_tie_high`` and ``spare_<cluster>_tie_low``, and they are
+the only nets that the spares add. Every spare is dont_touch, so that no
+repair sizes, buffers or removes it. The script writes the clusters with
+their planned centres and cell counts to ``spare_clusters.txt`` beside its
+database.
+
 Budgets
 -------
 

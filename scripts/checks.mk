@@ -137,6 +137,42 @@ check-gating-fails:
 	@! cmp -s $(filter %/line_control.v,$(CHECKS_RTL)) $(GATING_BAD_RTL)/line_control.v || { echo "gating_fails: the sed script changed nothing"; exit 1; }
 	$(call checks_expect_failure,scripts/check_gating.sh gating_fails $(GATING_BAD_RTL),gating_fails,violations of keyer_clock)
 
+# Spare cells on the layout
+# The reach of the clusters and the spare flops' ties hold only on a build
+# with spares, such as release 1.3's. Release 1.2's database holds none.
+SPARE_BASE_DB ?= build/eco/flow/5_3_eco.odb
+
+.PHONY: spare-checks spare-checks-fail check-spare-distance check-spare-distance-fails check-scan-spare-fails
+
+spare-checks: check-spare-distance
+
+spare-checks-fail: check-spare-distance-fails check-scan-spare-fails
+
+check-spare-distance:
+	@mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/spare_distance.rpt
+	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECKS_DIR)/spare_distance.rpt $(CHECKS_OPENROAD) scripts/check_spare_distance.tcl \
+	    > $(CHECKS_DIR)/spare_distance.log 2>&1; cat $(CHECKS_DIR)/spare_distance.rpt
+	$(call checks_verdict,$(CHECKS_DIR)/spare_distance.rpt)
+
+check-spare-distance-fails:
+	@mkdir -p $(CHECKS_DIR)
+	$(call checks_expect_failure,CHECK_REPORT=$(CHECKS_DIR)/spare_none_fails.rpt CHECK_DB=$(SPARE_BASE_DB) \
+	    $(CHECKS_OPENROAD) scripts/check_spare_distance.tcl,spare_none_fails,holds no spare cells)
+	CASE_DB=$(CHECK_DB) CASE_OUTPUT=$(CHECKS_DIR)/spare_cluster_missing.odb $(CHECKS_OPENROAD) tests/cases/spare_cluster_missing.tcl \
+	    > $(CHECKS_DIR)/spare_cluster_missing_build.log 2>&1
+	$(call checks_expect_failure,CHECK_REPORT=$(CHECKS_DIR)/spare_missing_fails.rpt CHECK_DB=$(CHECKS_DIR)/spare_cluster_missing.odb \
+	    $(CHECKS_OPENROAD) scripts/check_spare_distance.tcl,spare_missing_fails,more than 25.0 um from every cluster centre)
+
+# A spare flop whose SE is moved onto scan_en must fail the scan check. The
+# bad run writes into a folder of its own, so the good run's report stays.
+check-scan-spare-fails:
+	@mkdir -p $(CHECKS_DIR)
+	CASE_DB=$(CHECK_DB) CASE_OUTPUT=$(CHECKS_DIR)/spare_flop_untied.odb $(CHECKS_OPENROAD) tests/cases/spare_flop_untied.tcl \
+	    > $(CHECKS_DIR)/spare_flop_untied_build.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/spare_flop_untied_build.log; exit 1; }
+	$(call checks_expect_failure,FLOW_DIR=$(CHECKS_FLOW_DIR) CHECKS_DIR=$(CHECKS_DIR)/spare_fails \
+	    CHECK_NETLIST=$(CHECKS_DIR)/spare_flop_untied.odb scripts/check_scan.sh,scan_spare_fails,SE is not tied low)
+
 # Hand-off figures
 # The tables of doc/integration.rst and the power report are written from a
 # build. HANDOFF_RUN and HANDOFF_COMMIT name the run that made that build,

@@ -125,15 +125,61 @@ if {![file readable $chain_list]} {
     }
 }
 
+# Drivers of a pin's net, or nothing when one tie-low cell drives it
+proc tie_low_miss {cell pin_name} {
+    set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name==$pin_name"]
+    if {[llength $pin] == 0} {
+        return "the cell has no such pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0 || $net eq "NULL"} {
+        return "unconnected"
+    }
+    set drivers {}
+    set tie_low 0
+    foreach port [get_ports -quiet -of_objects $net -filter "direction==input"] {
+        lappend drivers "port [get_full_name $port]"
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set master [get_property [get_cells -of_objects $driver] ref_name]
+        lappend drivers "[plain_name [get_full_name $driver]] ($master)"
+        set tie_low [string match TIELO* $master]
+    }
+    if {[llength $drivers] == 1 && $tie_low} {
+        return ""
+    }
+    if {[llength $drivers] == 0} {
+        return "net [plain_name [get_full_name $net]] has no driver"
+    }
+    return "driven by [join $drivers {, }]"
+}
+
 # Every scan flop on a chain
+# Spare flops (spare_*) stay out of the chains with CLK, D, SI and SE tied
+# low, so they are passed over. Each of those pins that is not tied fails.
 set scan_flops 0
+set spare_flops 0
 set stray {}
 foreach pin [get_pins -hierarchical */SI] {
     incr scan_flops
-    set name [plain_name [get_full_name [get_cells -of_objects $pin]]]
-    if {![dict exists $on_chain $name]} {
-        lappend stray $name
+    set cell [get_cells -of_objects $pin]
+    set name [plain_name [get_full_name $cell]]
+    if {[dict exists $on_chain $name]} {
+        continue
     }
+    if {![string match spare_* $name]} {
+        lappend stray $name
+        continue
+    }
+    set tied 1
+    foreach pin_name {CLK D SI SE} {
+        set miss [tie_low_miss $cell $pin_name]
+        if {$miss ne ""} {
+            lappend failures "spare flop $name: $pin_name is not tied low, $miss"
+            set tied 0
+        }
+    }
+    incr spare_flops $tied
 }
 if {[llength $stray]} {
     lappend failures "[llength $stray] scan flops are on no chain, such as [lrange $stray 0 2]"
@@ -171,6 +217,7 @@ if {[info exists fault_note]} {
 }
 puts $handle "flow chain list: $chain_list"
 puts $handle "scan flops in the netlist: $scan_flops"
+puts $handle "spare flops passed over, on no chain and tied low: $spare_flops"
 puts $handle [format "%-6s %8s %8s  %s" chain flops inverts end]
 foreach chain $chains {
     lassign $chain index length invert end
