@@ -15,7 +15,7 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set)
 endif
 
-.PHONY: synth floorplan pdn place ci ci-flow check-placed test-checks model-test signoff signoff-1.1 signoff-1.2 signoff-early FORCE
+.PHONY: synth floorplan pdn place ci ci-flow check-placed test-checks ci-spare-checks model-test signoff signoff-1.1 signoff-1.2 signoff-early FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
@@ -107,14 +107,39 @@ test-checks: $(FLOW_DIR)/3_1_global_place.odb
 	$(call expect_failure,$(call check_floorplan,$(FLOW_DIR)/tests/broken_floorplan.odb,flow/settings.tcl,1),broken_floorplan,FLOORPLAN CHECK FAIL)
 	$(call expect_failure,$(call check_floorplan,$<,tests/cases/narrow_channel_settings.tcl,1),narrow_channel_settings,setting channel_width)
 
-# Continuous integration: the model self-tests, function checks, the same on the key invert ECO's
-# patched copy, the flow through global placement with its checks, and the
+# Continuous integration: the model self-tests, function checks, the same on
+# the key invert ECO's patched copy, the lock of the spare-cell
+# configuration, the flow through global placement with its checks and the
+# quick bad-input runs of the clock-rule and spare-reach checks, and the
 # early sign-off run on the placed database.
 ci: eco-source model-test
 	signoff run signoff/keyer.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	signoff run signoff/keyer_invert.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco
-	$(MAKE) ci-flow test-checks
+	signoff run signoff/keyer_spare.toml -j $(THREADS) --only lock --out build/signoff-ci-spare
+	$(MAKE) ci-flow test-checks ci-spare-checks
 	signoff run signoff/keyer.toml -j $(THREADS) --early $(FLOW_DIR)/3_1_global_place.odb --out build/signoff-ci-early
+
+# Clock-rule and spare-reach checks
+# The CI build stops before the clock tree, so the clock-rule check runs on
+# a small block built from the kit's LEFs, once clean and once with a signal
+# wire at the kit's spacing beside the clock. The placed design holds no
+# spares, so the reach check must fail on it.
+define check_clock_rule
+CHECK_DB=$(1) CHECK_REPORT=$(basename $(1)).rpt CHECK_MAX_BREAKS=0 $(OPENROAD) scripts/check_clock_spacing.tcl
+endef
+
+ci-spare-checks: $(FLOW_DIR)/3_1_global_place.odb
+	@mkdir -p $(FLOW_DIR)/tests
+	rm -f $(FLOW_DIR)/tests/clock_rule_clean.rpt
+	CASE_MODE=clean CASE_OUTPUT=$(FLOW_DIR)/tests/clock_rule_clean.odb $(OPENROAD) tests/cases/clock_rule_block.tcl \
+	    > $(FLOW_DIR)/tests/clock_rule_clean_build.log 2>&1
+	$(call check_clock_rule,$(FLOW_DIR)/tests/clock_rule_clean.odb) > $(FLOW_DIR)/tests/clock_rule_clean.log 2>&1 \
+	    || { tail -n 5 $(FLOW_DIR)/tests/clock_rule_clean.log; exit 1; }
+	@test "$$(tail -n 1 $(FLOW_DIR)/tests/clock_rule_clean.rpt)" = PASS || { echo "clock_rule_clean: no PASS"; exit 1; }
+	CASE_MODE=break CASE_OUTPUT=$(FLOW_DIR)/tests/clock_rule_break.odb $(OPENROAD) tests/cases/clock_rule_block.tcl \
+	    > $(FLOW_DIR)/tests/clock_rule_break_build.log 2>&1
+	$(call expect_failure,$(call check_clock_rule,$(FLOW_DIR)/tests/clock_rule_break.odb),clock_rule_break,breaks of the clock rule.*first: M4 clock data)
+	$(call expect_failure,CHECK_DB=$< CHECK_REPORT=$(FLOW_DIR)/tests/spare_none.rpt $(OPENROAD) scripts/check_spare_distance.tcl,spare_none,holds no spare cells)
 
 # Reference model self-tests, release 1.1's and the patched copy's
 model-test: eco-source

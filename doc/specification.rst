@@ -550,74 +550,8 @@ The figures in this section come from that script's run on release 1.2's
 database, made before any route. The 942 cells are the cells-added figure
 that release 1.3 is held to, apart from the buffers of its repair rounds.
 
-Mix
-~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 12 60
-
-   * - Cell
-     - Band
-     - Channel
-     - Use
-   * - SDFHx1
-     - 2
-     - 2
-     - A new or retimed register
-   * - NAND2x1
-     - 4
-     - 2
-     - Any small function
-   * - NOR2x1
-     - 4
-     - 2
-     - Any small function
-   * - INVx2
-     - 2
-     - 1
-     - Polarity
-   * - XNOR2x1
-     - 2
-     - 2
-     - Compare, or invert under control
-   * - AO21x1
-     - 1
-     - 1
-     - A mux or a gated term in one cell
-   * - OA21x2
-     - 1
-     - 0
-     - A gated term (the kit has no OA21x1)
-   * - AOI22x1
-     - 1
-     - 0
-     - A mux in one cell
-   * - BUFx4
-     - 2
-     - 1
-     - A repair buffer on a changed net
-   * - TIEHIx1
-     - 1
-     - 1
-     - Holds the cluster's inputs high
-   * - TIELOx1
-     - 1
-     - 1
-     - Holds the cluster's inputs low
-   * - Total
-     - 21
-     - 13
-     -
-
-The channels hold only the read capture registers, the write-data registers
-and the address counters of their memories. A fix there is a register, a
-counter bit or a bypass mux, so a channel cluster keeps both registers, the
-XNOR pair and the AO21, and has half the simple gates and buffers and no
-AOI22 or OA21. Every spare is RVT, the flavour of 4,008 of the block's
-4,401 SDFHx1 flops (the rest are LVT). A spare register then times like the
-registers that it stands in for, and RVT is also the least leaky flavour
-that the block uses.
+The mix of each cluster, the ties and the names are given in the
+integration notes (Spare cells), since the top level's fixes use them.
 
 Arrangement
 ~~~~~~~~~~~
@@ -723,82 +657,6 @@ no spares, and on a copy with cluster b11 taken out (2,836 cells beyond
 25 um, the farthest at 39.42 um). The reach on release 1.3's final database
 is measured after its route and repair, which had not been run when these
 figures were taken.
-
-Ties
-~~~~
-
-Every input of a spare is tied to its cluster's TIEHIx1 or TIELOx1 in the
-state in which the cell leaks least, and every output is left open. The
-state is read from the ``leakage_power`` entries of the TT RVT Liberty, each
-of which gives the leakage in one state of the cell's pins. The flop is the
-exception. Its CLK, D, SE and SI are all tied low, so that it never takes a
-clock edge and the scan check can tell a spare flop by its tied CLK, SI and
-SE. Its stored value is unknown, so its figure is the higher of its two
-stored states. With CLK high it would leak 243.07 pW.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 36 24 24
-
-   * - Cell
-     - Tied state
-     - Leakage tied (pW, TT)
-     - Leakage in worst state (pW, TT)
-   * - NAND2x1
-     - A, B low
-     - 53.96
-     - 109.35
-   * - NOR2x1
-     - A, B high
-     - 31.17
-     - 107.38
-   * - INVx2
-     - A high
-     - 97.98
-     - 106.65
-   * - XNOR2x1
-     - A, B high
-     - 210.77
-     - 247.17
-   * - AO21x1
-     - A1, A2, B high
-     - 74.41
-     - 157.18
-   * - OA21x2
-     - A1, A2, B low
-     - 141.46
-     - 206.17
-   * - AOI22x1
-     - A1, A2, B1, B2 high
-     - 68.47
-     - 219.44
-   * - BUFx4
-     - A low
-     - 231.52
-     - 245.97
-   * - SDFHx1
-     - CLK, D, SE, SI low
-     - 303.91
-     - 326.87
-
-In a band cluster each tie cell then drives 21 inputs. In a channel cluster
-the TIEHIx1 drives 12 and the TIELOx1 13.
-
-Names
-~~~~~
-
-Band clusters are b00 to b29, numbered west to east from the southern row.
-Channel clusters are m00 to m23, six to a channel, from the V0, V1 channel
-eastwards and south to north within a channel. A spare is named
-``spare_<cluster>_<cell>_<n>``, where the cell is the kit's cell name
-without its library suffix and n counts that cell in the cluster from 0.
-So ``spare_b03_NAND2x1_2`` is the third NAND2x1 of cluster b03, and the
-underscore keeps the drive strength and the count apart. The tie nets are
-``spare_<cluster>_tie_high`` and ``spare_<cluster>_tie_low``, and they are
-the only nets that the spares add. Every spare is dont_touch, so that no
-repair sizes, buffers or removes it. The script writes the clusters with
-their planned centres and cell counts to ``spare_clusters.txt`` beside its
-database.
 
 Budgets
 -------

@@ -8,7 +8,7 @@ SPARE_VIEWS_DIR := $(SPARE_DIR)/views
 SPARE_START := $(ECO_FLOW_DIR)/5_3_eco.odb
 SPARE_SCRIPTS := eco/spare_procs.tcl flow/eco.tcl $(BACKEND_FILES)
 
-.PHONY: spare spare-layout spare-views spare-own-checks spare-own-checks-fail spare-signoff
+.PHONY: spare spare-layout spare-views spare-own-checks spare-own-checks-fail spare-signoff spare-handoff
 
 $(SPARE_DIR)/%.hash: FORCE
 	$(content_stamp)
@@ -76,4 +76,46 @@ spare-signoff: spare
 	signoff run signoff/keyer_spare.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k spare-own-checks || status=1; \
 	$(MAKE) -k spare-own-checks-fail || status=1; \
+	exit $$status
+
+# Hand-off of the spares
+# Each cluster's nearest clock leaves and the cluster map, from release
+# 1.3's build, for the integration notes.
+spare-handoff: spare-views
+	@mkdir -p $(SPARE_DIR)/handoff
+	LEAVES_DB=$(SPARE_FLOW_DIR)/6_final.odb LEAVES_SPEF=$(SPARE_FLOW_DIR)/6_final.spef \
+	    LEAVES_CHAINS=$(SPARE_FLOW_DIR)/scan_chains.txt LEAVES_OUTPUT=$(SPARE_DIR)/handoff/spare_leaves.rst \
+	    openroad -no_init -exit -threads 2 scripts/spare_leaves.tcl > $(SPARE_DIR)/handoff/spare_leaves.log 2>&1 \
+	    || { tail -n 5 $(SPARE_DIR)/handoff/spare_leaves.log; exit 1; }
+	cp $(SPARE_DIR)/handoff/spare_leaves.rst doc/spare_leaves.rst
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(SPARE_FLOW_DIR)/6_final.odb PICTURE_PNG=doc/spare_clusters.png \
+	    PICTURE_HIGHLIGHT='spare_*' openroad -no_init -exit -threads 2 scripts/layout_picture.tcl \
+	    > $(SPARE_DIR)/handoff/picture.log 2>&1 || { tail -n 5 $(SPARE_DIR)/handoff/picture.log; exit 1; }
+
+# Clock rule on each release
+# Releases 1.1 and 1.2 are measured for the record, 1.2 against 1.1's list
+# and 1.3 against 1.2's, so the reports show which breaks each route made
+# and mended. Only release 1.3 is held to the bar, release 1.1's count.
+SPACING_DIR := build/clock-spacing
+SPACING_RELEASES := 1.1:$(FLOW_DIR) 1.2:$(ECO_FLOW_DIR) 1.3:$(SPARE_FLOW_DIR)
+
+.PHONY: clock-spacing-releases
+
+clock-spacing-releases: views eco-views spare-views
+	@mkdir -p $(SPACING_DIR)
+	@status=0; reference=; bar=; \
+	for entry in $(SPACING_RELEASES); do \
+	    release=$${entry%%:*}; database=$${entry#*:}/6_final.odb; report=$(SPACING_DIR)/release_$$release.rpt; \
+	    rm -f $$report; \
+	    CHECK_DB=$$database CHECK_REPORT=$$report CHECK_BREAKS=$(SPACING_DIR)/release_$$release.breaks \
+	        CHECK_REFERENCE=$$reference CHECK_MAX_BREAKS=$${bar:-1000000} $(CHECKS_OPENROAD) scripts/check_clock_spacing.tcl \
+	        > $(SPACING_DIR)/release_$$release.log 2>&1; \
+	    verdict=$$(tail -n 1 $$report 2>/dev/null); \
+	    count=$$(sed -n 's/^breaks: \([0-9]*\).*/\1/p' $$report 2>/dev/null); \
+	    echo "release $$release: $${count:-no count} breaks, $${verdict:-no report}"; \
+	    if [ -z "$$count" ] || { [ "$$verdict" != PASS ] && [ "$$verdict" != FAIL ]; }; then status=1; fi; \
+	    if [ $$release = 1.3 ] && [ "$$verdict" != PASS ]; then status=1; fi; \
+	    if [ $$release = 1.1 ]; then bar=$$count; fi; \
+	    reference=$(SPACING_DIR)/release_$$release.breaks; \
+	done; \
 	exit $$status

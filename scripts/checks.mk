@@ -143,10 +143,11 @@ check-gating-fails:
 SPARE_BASE_DB ?= build/eco/flow/5_3_eco.odb
 
 .PHONY: spare-checks spare-checks-fail check-spare-distance check-spare-distance-fails check-scan-spare-fails
+.PHONY: check-clock-spacing check-clock-spacing-fails
 
-spare-checks: check-spare-distance
+spare-checks: check-spare-distance check-clock-spacing
 
-spare-checks-fail: check-spare-distance-fails check-scan-spare-fails
+spare-checks-fail: check-spare-distance-fails check-scan-spare-fails check-clock-spacing-fails
 
 check-spare-distance:
 	@mkdir -p $(CHECKS_DIR)
@@ -172,6 +173,33 @@ check-scan-spare-fails:
 	    > $(CHECKS_DIR)/spare_flop_untied_build.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/spare_flop_untied_build.log; exit 1; }
 	$(call checks_expect_failure,FLOW_DIR=$(CHECKS_FLOW_DIR) CHECKS_DIR=$(CHECKS_DIR)/spare_fails \
 	    CHECK_NETLIST=$(CHECKS_DIR)/spare_flop_untied.odb scripts/check_scan.sh,scan_spare_fails,SE is not tied low)
+
+# Clock-rule spacing and width on the final layout
+# Release 1.1's whole-block route left 357 breaks (run r14), each at a
+# clock wire end that the router wrote without the rule beside a pin, so a
+# later release may have no more.
+CLOCK_SPACING_MAX_BREAKS ?= 357
+
+check-clock-spacing:
+	@mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/clock_spacing.rpt
+	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECKS_DIR)/clock_spacing.rpt CHECK_BREAKS=$(CHECKS_DIR)/clock_spacing.breaks \
+	    CHECK_MAX_BREAKS=$(CLOCK_SPACING_MAX_BREAKS) $(CHECKS_OPENROAD) scripts/check_clock_spacing.tcl \
+	    > $(CHECKS_DIR)/clock_spacing.log 2>&1; cat $(CHECKS_DIR)/clock_spacing.rpt
+	$(call checks_verdict,$(CHECKS_DIR)/clock_spacing.rpt)
+
+# The database as built sets the count and the list that the bad input
+# exceeds by its one break, so the check must name that break as new.
+check-clock-spacing-fails:
+	@mkdir -p $(CHECKS_DIR)
+	CASE_DB=$(CHECK_DB) CASE_OUTPUT=$(CHECKS_DIR)/clock_spacing_break.odb $(CHECKS_OPENROAD) tests/cases/clock_spacing_break.tcl \
+	    > $(CHECKS_DIR)/clock_spacing_break_build.log 2>&1
+	-CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECKS_DIR)/clock_spacing_start.rpt CHECK_BREAKS=$(CHECKS_DIR)/clock_spacing_start.breaks \
+	    $(CHECKS_OPENROAD) scripts/check_clock_spacing.tcl > $(CHECKS_DIR)/clock_spacing_start.log 2>&1
+	$(call checks_expect_failure,CHECK_REPORT=$(CHECKS_DIR)/clock_spacing_fails.rpt CHECK_DB=$(CHECKS_DIR)/clock_spacing_break.odb \
+	    CHECK_REFERENCE=$(CHECKS_DIR)/clock_spacing_start.breaks \
+	    CHECK_MAX_BREAKS=$$(sed -n 's/^breaks: \([0-9]*\).*/\1/p' $(CHECKS_DIR)/clock_spacing_start.rpt) \
+	    $(CHECKS_OPENROAD) scripts/check_clock_spacing.tcl,clock_spacing_fails,new: M4 [^ ]* clock_spacing_case )
 
 # Hand-off figures
 # The tables of doc/integration.rst and the power report are written from a
