@@ -115,7 +115,7 @@ test-checks: $(FLOW_DIR)/3_1_global_place.odb
 ci: eco-source model-test
 	signoff run signoff/keyer.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	signoff run signoff/keyer_invert.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco
-	signoff run signoff/keyer_spare.toml -j $(THREADS) --only lock --out build/signoff-ci-spare
+	signoff run signoff/keyer_spare.toml -j $(THREADS) --only lock,design --out build/signoff-ci-spare
 	$(MAKE) ci-flow test-checks ci-spare-checks
 	signoff run signoff/keyer.toml -j $(THREADS) --early $(FLOW_DIR)/3_1_global_place.odb --out build/signoff-ci-early
 

@@ -212,7 +212,9 @@ Sign-off and own checks
      - 37, 0, 0, 0 (23 of the ECO, 14 repair buffers)
    * - Nets routed again
      - every net
-     - 326 (73 changed, the rest their neighbours)
+     - 326: 88 nets with new shapes (73 changed, 15 neighbours) and 238
+       clock nets written again without the rule's marks, unchanged in
+       shape (found in run r14)
    * - Setup, SS / TT / FF
      - +22.4 / +257.2 / +308.1 ps
      - +22.3 / +257.2 / +308.4 ps

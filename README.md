@@ -32,8 +32,9 @@ and nowhere else:
   applies to a copy in `build/eco/src/`;
 - `eco/key_invert.tcl` starts from release 1.1's database before fill,
   adds 23 cells of its own and 14 repair buffers, moves no cell, and routes
-  again only the changed nets (326 nets with their neighbours, against
-  about 38,000 in the block);
+  again only the changed nets (88 nets took new shapes, and sign-off's 326
+  also counts 238 clock nets written again without the rule's marks, run
+  r14);
 - `signoff/keyer_invert.toml` includes the same locked limits and adds a
   `[frozen]` table against release 1.1's database and the ECO's own
   targets.
