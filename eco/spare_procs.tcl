@@ -146,43 +146,69 @@ proc write_list {path items} {
     close $channel
 }
 
+# A net made anew under its own name
+# The incremental global router takes up only nets that it has never seen
+# or whose pins change inside its incremental mode, and a net that existed
+# before the mode began and is merely connected again gets no guides (run
+# r14). So each changed net is replaced by a new one. A dont_touch cell
+# refuses any connection change, so its flag is lifted for that moment.
+proc renew_net {net} {
+    set block [ord::get_db_block]
+    set name [$net getName]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    set rule [$net getNonDefaultRule]
+    set type [$net getSigType]
+    set fresh [odb::dbNet_create $block ${name}__renewed]
+    $fresh setSigType $type
+    if {$rule ne "NULL"} {
+        $fresh setNonDefaultRule $rule
+    }
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $fresh
+        $inst setDoNotTouch $held
+    }
+    foreach bterm $bterms {
+        $bterm disconnect
+        $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    return $fresh
+}
+
 # Route of the changed nets, with every clock net's rule in force
-# The global router only takes up nets that change while it is in its
-# incremental mode, so each changed net is connected again inside it. A
-# dont_touch cell refuses any connection change, so its flag is lifted for
-# that moment.
 proc route_nets {nets prefix} {
     global min_routing_layer max_routing_layer
-    set block [ord::get_db_block]
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
     global_route -start_incremental
+    set renewed {}
     foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set held [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $net
-            $inst setDoNotTouch $held
-        }
+        lappend renewed [renew_net $net]
     }
-    global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+    global_route -end_incremental -verbose -congestion_report_file ${prefix}_congestion.rpt
     detailed_route \
         -output_drc ${prefix}_drc.rpt \
         -droute_end_iter 64 \
         -verbose 1
     set violations [drt::detailed_route_num_drvs]
-    if {$violations > 0} {
-        error "ECO route left $violations violations, see ${prefix}_drc.rpt"
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
     }
-    if {![design_is_routed]} {
-        error "ECO route left unrouted nets"
+    if {$violations > 0 || [llength $unrouted] || ![design_is_routed]} {
+        write_db ${prefix}_failed.odb
+        error "ECO route left $violations violations and [llength $unrouted] nets without wire ([lrange $unrouted 0 4]), see ${prefix}_drc.rpt"
     }
     global_connect
+    return $renewed
 }
 
 # Extraction for the judge and the next stage
