@@ -388,8 +388,8 @@ through all eight chains (chain 3 at 583 flops, chain 7 at 326), the
 gating rules with no violation in all twelve runs, and the views within
 5 ps of the block. Each failed on its bad input.
 
-Release 1.1's own model test ``model/test_model.py`` still expects the
-latency of 47 clocks that HTAPS = 9 gave, and fails one of its 16 tests at
-HTAPS = 13 (49 clocks). It is not part of CI or sign-off. The patched copy
-corrects it and adds the three worked examples of the specification's Key
-invert section, and all 20 of its tests pass there.
+The model's self-test ``model/test_model.py`` expected the latency of 47
+clocks that HTAPS = 9 gave, and failed one of its 16 tests until release
+1.3's work corrected it to the specification's K = 43 + (HTAPS - 1)/2, 49
+clocks at HTAPS = 13. All 16 tests pass now, and the patched copy's 20.
+``make model-test`` runs both, and CI runs it.

@@ -34,9 +34,17 @@ $(SPARE_FLOW_DIR)/5_3_spare_route.odb: $(SPARE_DIR)/route.hash
 
 $(SPARE_FLOW_DIR)/5_3_spare_route.spef: $(SPARE_FLOW_DIR)/5_3_spare_route.odb ;
 
+# Clock wires that the route left in place, as they stood
+$(SPARE_DIR)/hold.hash: eco/spare_hold.tcl $(SPARE_SCRIPTS) $(SPARE_FLOW_DIR)/5_3_spare_route.odb $(SPARE_START)
+
+$(SPARE_FLOW_DIR)/5_3_spare_hold.odb: $(SPARE_DIR)/hold.hash
+	FLOW_DIR=$(SPARE_FLOW_DIR) SPARE_FLOW_DIR=$(SPARE_FLOW_DIR) SPARE_START=$(SPARE_START) $(OPENROAD) eco/spare_hold.tcl 2>&1 \
+	    | tee $(SPARE_FLOW_DIR)/5_3_spare_hold.log
+
 # Second repair round, in a session of its own
+# The hold moves no shape, so the route's parasitics still serve.
 $(SPARE_DIR)/repair.hash: eco/spare_repair.tcl $(SPARE_SCRIPTS) \
-    $(SPARE_FLOW_DIR)/5_3_spare_route.odb $(SPARE_FLOW_DIR)/5_3_spare_route.spef
+    $(SPARE_FLOW_DIR)/5_3_spare_hold.odb $(SPARE_FLOW_DIR)/5_3_spare_route.spef
 
 $(SPARE_FLOW_DIR)/5_3_eco.odb: $(SPARE_DIR)/repair.hash
 	FLOW_DIR=$(SPARE_FLOW_DIR) SPARE_FLOW_DIR=$(SPARE_FLOW_DIR) timeout 3h $(OPENROAD) eco/spare_repair.tcl 2>&1 \

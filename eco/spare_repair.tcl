@@ -3,7 +3,7 @@ source flow/setup.tcl
 source eco/spare_procs.tcl
 set spare_dir $::env(SPARE_FLOW_DIR)
 set ::clock_tree_built 1
-read_stage $spare_dir/5_3_spare_route.odb
+read_stage $spare_dir/5_3_spare_hold.odb
 read_spef -corner slow $spare_dir/5_3_spare_route.spef
 read_spef -corner fast $spare_dir/5_3_spare_route.spef
 set block [ord::get_db_block]
