@@ -393,3 +393,41 @@ clocks that HTAPS = 9 gave, and failed one of its 16 tests until release
 1.3's work corrected it to the specification's K = 43 + (HTAPS - 1)/2, 49
 clocks at HTAPS = 13. All 16 tests pass now, and the patched copy's 20.
 ``make model-test`` runs both, and CI runs it.
+
+Spare cells
+-----------
+
+Release 1.3 changes no function, so its sign-off runs release 1.2's
+patched testbench, coverage, mutants and faults against the spare build's
+netlist, and the spares, whose inputs are tied and whose outputs are open,
+are left out of the logic comparison by name. Three own checks cover what
+sign-off does not judge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Check
+     - What it measures
+     - Bad input
+   * - ``check-spare-distance``
+     - The Manhattan distance from every logic cell to the nearest cluster
+       centre (the centroid of the cluster's placed spares), at most
+       25 um
+     - Release 1.2's database, which holds no spare, and a copy of the
+       build with cluster b11 taken out
+   * - ``check-clock-spacing``
+     - Every wire of another net closer to a clock wire than the clock
+       net's rule allows, and every clock wire narrower than its rule, on
+       each layer that the rule names, at most release 1.1's 357
+     - A copy of the build with one wire at the kit's spacing beside a
+       clock wire on M4, which must be named as a new break
+   * - ``check-scan``
+     - The chains as before, and every ``spare_*`` flop outside them with
+       CLK, D, SI and SE each driven by a tie-low cell
+     - A copy of the build whose first spare flop has SE on ``scan_en``
+
+CI runs the clock-rule check on a small block built from the kit's LEFs
+(``tests/cases/clock_rule_block.tcl``), clean and with a signal wire at the
+kit's spacing beside the clock, and the reach check on the placed design,
+which holds no spare.

@@ -97,3 +97,217 @@ exactly on a gcell line inside a pin of their own net, the DRT-1231 cause
 of run r12, and routes those nets again from scratch. Release 1.2's
 database holds 19 such nets (release 1.1's held 20, and the key invert
 route took one of them up).
+
+The ECO's stages
+----------------
+
+``eco/spare_place.tcl`` placed the 54 clusters on release 1.2's database in
+46 s, with the largest move of a spare from its planned spot 2.38 um and no
+start cell moved. The first route then ran 43 minutes and ended with no
+violation but with the 108 tie nets unwired:
+
+.. code-block:: text
+
+   Error: spare_route.tcl, 92 ECO route left unrouted nets
+
+The incremental global router takes up only nets that it has not seen or
+whose pins change while its incremental mode is open. The tie nets were
+made in the placement stage and only connected again inside that mode, so
+they got no guides and the detailed router left them. ``route_nets`` now
+makes each changed net anew, under its own name, inside the mode. A probe
+of the global route alone then gave guides to all 127 (108 tie nets and
+19 split nets), and the second route ended clean in 40.5 minutes:
+
+.. code-block:: text
+
+   [INFO GRT-0009] rerouting 127 nets.
+   [INFO DRT-0199]   Number of violations = 1349.
+   [INFO DRT-0199]   Number of violations = 981.
+   [INFO DRT-0199]   Number of violations = 985.
+   [INFO DRT-0199]   Number of violations = 49.
+   [INFO DRT-0199]   Number of violations = 0.
+   spare route: 585 nets have new wires, 200 of them clock nets
+
+The 200 clock nets hold the trial's 198. Their list is
+``runs/r14/clock_nets_taken.txt``. Each kept its rule, and the route wrote
+every one of the 239 clock nets with the rule's marks, also the 39 whose
+shapes it did not move. A sign-off of ``frozen`` and ``goals`` on that
+build counted 624 nets routed again, over the goal of 600. The router does
+not hold a wire that it did not move, so ``eco/spare_hold.tcl``, a stage
+of its own after the route, reads release 1.2's database beside the routed
+one and writes back, as they stood, the 37 clock nets whose wires differ
+only in those marks (the other two also gained a patch). Sign-off then
+counted 587. The held nets carry no marks, as in release 1.2, which the
+spacing check reports as unruled and the router does not read, since it
+judges a kept wire by its net's rule.
+
+The judge after the route read setup +22.1 ps and hold +7.3 ps on the
+extracted block, with no slew or capacitance miss. The second repair round
+read the same block in a session of its own with the 5% derate, found
+hold at +5.26 ps (at ``u_pipe.capture_luma[6]``) above its floor of
+2 ps, and had nothing to repair.
+
+Sign-off
+--------
+
+``make spare-signoff SIGNOFF_FLAGS=--record`` ran the sign-off of
+``signoff/keyer_spare.toml`` on the spare build, then the own checks and
+their bad inputs:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 204 s
+           note: clock_tree: frozen.except allows 108 changes
+           note: logic: frozen.except allows 108 changes
+   PASS  routing      6 of 6 items passed, 927 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS keyer_spare: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The routing note is why the project measures the rule itself. The 108
+changes that the except allows in the clock tree and the logic are the
+spare flops, which sit on no clock. The LEF abstract of the spare build is
+byte for byte release 1.2's.
+
+Against release 1.2
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (r13)
+     - Release 1.3 (r14)
+   * - Cells added, removed, resized, moved
+     - 37, 0, 0, 0
+     - 942, 0, 0, 0 (no repair buffer)
+   * - Nets routed again
+     - 326
+     - 587
+   * - Setup, SS / TT / FF
+     - +22.3 / +257.2 / +308.4 ps
+     - +22.1 / +257.4 / +308.2 ps
+   * - Hold, SS / TT / FF
+     - +27.1 / +16.5 / +6.6 ps
+     - +27.3 / +16.7 / +7.1 ps
+   * - Shift mode, setup / hold
+     - +5,643 / +6.6 ps
+     - +5,644 / +7.1 ps
+   * - Clock slew at TT
+     - 55.7 ps
+     - 55.4 ps
+   * - Insertion delay of ``clk_pix``, SS / FF
+     - 517.3 / 298.5 ps
+     - 517.8 / 298.8 ps
+   * - Insertion delay of ``clk_reg``, SS / FF
+     - 210.5 / 120.2 ps
+     - 210.9 / 120.4 ps
+   * - Port-register skew
+     - 18.1 ps
+     - 18.4 ps
+   * - Full, partial, idle load at SS
+     - 7.238, 3.752, 0.418 mW
+     - 7.240, 3.754, 0.420 mW
+   * - IR drop
+     - 0.845% (5.32 mV)
+     - 0.844% (5.32 mV)
+   * - Utilization, placed cells
+     - 52.51%, 37,609
+     - 52.70%, 38,551
+   * - Clock-rule breaks
+     - 390
+     - 327
+
+Every slack is within 2 ps of release 1.2's. The 200 clock nets that the
+route took up and routed again under their rule moved the insertion delay
+by at most 0.5 ps and the port-register skew by 0.3 ps, so the latency
+that the top level sees is unchanged to within 0.5 ps. The clock slew fell
+by 0.3 ps. The spares add 2 uW of leakage at each load and 0.19 points of
+utilization, and their 108 flops, which no clock reaches, count as
+ungated in ``check-gated`` (96.5% against 98.9%).
+
+The clock rule on three releases
+--------------------------------
+
+``make clock-spacing-releases`` runs the check on each final database,
+release 1.2 against release 1.1's list and release 1.3 against release
+1.2's:
+
+.. code-block:: text
+
+   release 1.1: 357 breaks, PASS
+   release 1.2: 390 breaks, FAIL
+   release 1.3: 327 breaks, PASS
+
+Release 1.3's breaks are 122 on M1 and 122 on M2 against the rails, 81 on
+M2 and one on M3 against signal wires, and one on M3 against a rail, all
+at clock wire ends that the router wrote without the rule. None of the 35
+breaks that release 1.2's route made is left, not even between the same
+pair of nets.
+
+Own checks
+----------
+
+``make spare-own-checks`` passed every check on the spare build, and
+``make spare-own-checks-fail`` saw each fail on its bad input. The spare
+checks read as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``check-spare-distance``
+     - Every logic cell within 22.47 um of a cluster centre (limit 25)
+   * - ``check-clock-spacing``
+     - 327 breaks, at most 357 allowed
+   * - ``check-scan``
+     - 4,401 chain flops in eight chains shifted through, 108 spare flops
+       passed over with CLK, D, SI and SE tied low
+   * - ``check-power``
+     - 7.240 mW at full load, idle 5.8% and partial load 51.9% of it
+   * - ``check-gated``
+     - 96.5% of 4,509 flops gated, the 108 spare flops counted as ungated
+   * - ``check-views``
+     - Every port group within 5 ps of the block at SS, TT and FF
+
+Two of the 54 clusters (b00 and b23) lie over no logic cell within 25 um,
+since the lattice covers the whole band. ``runs/r14/excerpts.txt`` holds
+more lines of the logs and reports.
+
+Wall time
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Stage
+     - Minutes, eight threads
+   * - Rule-on trial route on a copy
+     - 45
+   * - Placement of the spares
+     - 1
+   * - Route, first try (tie nets left unwired)
+     - 43
+   * - Route
+     - 43 (40.5 in the detailed route)
+   * - Hold and repair round
+     - 4
+   * - Fill, GDS and views
+     - 6
+   * - Sign-off
+     - 22
+   * - Own checks and their bad inputs
+     - 17
+
+What was not run
+----------------
+
+The release run, which builds releases 1.1, 1.2 and 1.3 from nothing in a
+clean clone, was not run, so the figures here come from the development
+build, whose releases 1.1 and 1.2 were built in runs r10 to r13. A route
+pass with the rule on over the trial's routed database, which would show
+the router reading the pin-side ends again as breaks, was not run.

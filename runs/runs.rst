@@ -144,3 +144,13 @@ Runs
      - 0
      - 32,542
      - r13_release_1_2.rst
+   * - r14
+     - 14d92cb to 44300fa on r13's build (patched RTL)
+     - Spare cells on release 1.2's database before fill: rule-on trial route, placement, route with the clock rule kept, hold, repair round, views, then ``signoff run signoff/keyer_spare.toml --record`` (PASS) and the own checks
+     - +22.1 (SS, sign-off)
+     - 0
+     - +7.1 (FF, sign-off)
+     - 0
+     - 0
+     - 32,659
+     - r14_spare_cells.rst

@@ -206,10 +206,10 @@ check-clock-spacing-fails:
 # build. HANDOFF_RUN and HANDOFF_COMMIT name the run that made that build,
 # HANDOFF_BUILD may point at a build kept elsewhere, such as the ECO's, and
 # HANDOFF_SIGNOFF at its sign-off run.
-HANDOFF_RUN ?= r13
-HANDOFF_COMMIT ?= 274de1c
-HANDOFF_BUILD ?= build/eco
-HANDOFF_SIGNOFF ?= build/signoff/keyer_invert
+HANDOFF_RUN ?= r14
+HANDOFF_COMMIT ?= 44300fa
+HANDOFF_BUILD ?= build/spare
+HANDOFF_SIGNOFF ?= build/signoff/keyer_spare
 HANDOFF_WORK ?= build/handoff
 HANDOFF_OPENROAD := openroad -no_init -exit -threads 1
 HANDOFF_SESSIONS := layout $(foreach corner,SS TT FF,$(foreach mode,func shift,$(corner)_$(mode)))
