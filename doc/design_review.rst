@@ -278,7 +278,8 @@ each before the first placement.
        slew, insertion delay and latency could move unseen.
      - A rule-on route of release 1.2's database on a copy comes first and
        records the clock nets that it takes up. Those nets are counted in
-       the nets budget, every clock net keeps its rule, and the clock
+       the nets budget, every clock net keeps its rule, the clock nets that
+       the route leaves in place are held as they stood, and the clock
        figures are compared with release 1.2's.
      - The route log and its list of clock nets taken up,
        ``nets_rerouted``, ``check-clock-spacing`` on releases 1.1, 1.2 and
