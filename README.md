@@ -22,8 +22,9 @@ registers. `doc/spare_clusters.png` shows where the spare clusters lie.
 **Release 1.3** is release 1.2 plus 942 spare cells in 54 clusters, added as
 a placement ECO before fill (specification, Spare cells; integration notes,
 Spare cells). Its build and sign-off are run r14
-(`runs/r14_spare_cells.rst`), built from the inputs of commit 44300fa, which gave **SIGNOFF PASS**
-with `--record` for `signoff/keyer_spare.toml` and passed every own check,
+(`runs/r14_spare_cells.rst`), built from the inputs of commit 44300fa,
+which gave **SIGNOFF PASS** with `--record` for `signoff/keyer_spare.toml`
+and passed every own check,
 each seen to fail on its bad input. Its release run, a clean clone that
 builds releases 1.1, 1.2 and 1.3 from nothing, has not run yet, so release
 1.3 has no tag. The ECO was made on release 1.2's database and nowhere
@@ -73,8 +74,10 @@ power from 10.163 to 7.236 mW with a new clock tree. Its build is the
 start of release 1.2, whose build is the start of release 1.3.
 
 **Release 1.0** is commit d3b25d4 (tag v1.0), run r09
-(`runs/r09_release.rst`). The commits of releases 1.2, 1.1 and 1.0 and
-their files are unchanged, so each still builds as it did.
+(`runs/r09_release.rst`). The tagged commits of releases 1.2, 1.1 and 1.0
+are unchanged, so each still builds as it did. On main, no input of their
+layouts has changed since; release 1.3 corrected the expected latency in
+the model's self-test and dropped that line's hunk from `eco/model.patch`.
 
 The testbench `tb/keyer_tb.sv` is locked together with the limits;
 `signoff lock` compares both, in CI too.
