@@ -303,6 +303,17 @@ Wall time
    * - Own checks and their bad inputs
      - 17
 
+The make target of the release
+-------------------------------
+
+A clean clone of c4b7848 with an empty HOME, whose build folder was a copy
+of the development build (releases 1.1 to 1.3), ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 41 minutes. No stage rebuilt, since every
+input hashed the same. The clock rule read 357, 390 and 327 breaks, the
+sign-off of release 1.3 gave ``SIGNOFF PASS keyer_spare: 30 passed`` with
+the release bars, and every own check passed and failed on its bad input.
+This shows the target's order and checks, not a build from nothing.
+
 What was not run
 ----------------
 

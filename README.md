@@ -25,9 +25,13 @@ Spare cells). Its build and sign-off are run r14
 (`runs/r14_spare_cells.rst`), built from the inputs of commit 44300fa,
 which gave **SIGNOFF PASS** with `--record` for `signoff/keyer_spare.toml`
 and passed every own check,
-each seen to fail on its bad input. Its release run, a clean clone that
-builds releases 1.1, 1.2 and 1.3 from nothing, has not run yet, so release
-1.3 has no tag. The ECO was made on release 1.2's database and nowhere
+each seen to fail on its bad input. A clean clone of c4b7848 with an empty
+HOME, whose build folder was a copy of that development build, then ran
+`make signoff SIGNOFF_FLAGS=--release` in 41 minutes: no stage rebuilt,
+the clock rule read 357, 390 and 327 breaks, release 1.3 gave **SIGNOFF
+PASS** with the release bars, and every own check passed and failed on its
+bad input. Its release run, a clean clone that builds releases 1.1, 1.2
+and 1.3 from nothing, has not run yet, so release 1.3 has no tag. The ECO was made on release 1.2's database and nowhere
 else:
 
 - the function is release 1.2's, so the patched copy and its synthesis
