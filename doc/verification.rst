@@ -400,7 +400,7 @@ Spare cells
 Release 1.3 changes no function, so its sign-off runs release 1.2's
 patched testbench, coverage, mutants and faults against the spare build's
 netlist, and the spares, whose inputs are tied and whose outputs are open,
-are left out of the logic comparison by name. Three own checks cover what
+are left out of the logic comparison by name. Four own checks cover what
 sign-off does not judge.
 
 .. list-table::
@@ -416,6 +416,16 @@ sign-off does not judge.
        25 um
      - Release 1.2's database, which holds no spare, and a copy of the
        build with cluster b11 taken out
+   * - ``check-spare-ties``
+     - Every input of every spare on its own cluster's tie net at the level
+       of the integration notes' table (Spare cells, Ties), every output
+       open, each tie net driven by its cluster's tie cell and reaching no
+       cell outside the cluster, each cluster's mix and numbering, the
+       names, and dont_touch on every spare
+     - Release 1.2's database, and three copies of the build with one
+       wrong connection each: spare_b03_NAND2x1_0/A on cluster b04's
+       tie-low net, spare_b05_NOR2x1_0/A low in place of high, and
+       spare_m02_SDFHx1_0/QN on its cluster's tie-low net
    * - ``check-clock-spacing``
      - Every wire of another net closer to a clock wire than the clock
        net's rule allows, and every clock wire narrower than its rule, on
@@ -430,4 +440,8 @@ sign-off does not judge.
 CI runs the clock-rule check on a small block built from the kit's LEFs
 (``tests/cases/clock_rule_block.tcl``), clean and with a signal wire at the
 kit's spacing beside the clock, and the reach check on the placed design,
-which holds no spare.
+which holds no spare. The tie check needs a layout with spares, so it runs
+only in ``make spare-own-checks`` and ``make signoff``; it was added after
+release 1.3's release run (see the run table) and first run on run r14's
+build, where it read 942 spares in 54 clusters with 1,860 inputs tied
+(918 high, 942 low) and 834 outputs open.

@@ -9,24 +9,7 @@ set started [clock milliseconds]
 set lines {}
 set failures {}
 
-proc report_and_exit {} {
-    global report_path lines failures started
-    lappend lines [format "run time %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
-    set handle [open $report_path w]
-    foreach line $lines {
-        puts $handle $line
-        puts $line
-    }
-    foreach failure $failures {
-        puts $handle "failure: $failure"
-        puts "failure: $failure"
-    }
-    set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-    puts $handle $verdict
-    puts $verdict
-    close $handle
-    exit [expr {[llength $failures] ? 1 : 0}]
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 # Read problems are kept apart so that a flood of them cannot hide the count.
 set read_problems 0

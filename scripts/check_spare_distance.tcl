@@ -6,23 +6,7 @@ set reach 25.0
 set lines {}
 set failures {}
 
-proc report_and_exit {} {
-    global report_path lines failures
-    set handle [open $report_path w]
-    foreach line $lines {
-        puts $handle $line
-        puts $line
-    }
-    foreach failure $failures {
-        puts $handle "failure: $failure"
-        puts "failure: $failure"
-    }
-    set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-    puts $handle $verdict
-    puts $verdict
-    close $handle
-    exit [expr {[llength $failures] ? 1 : 0}]
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 lappend lines "Spare-cell reach of the keyer layout" "database: $database"
 if {$database eq "" || ![file readable $database]} {

@@ -6,23 +6,7 @@ set database [expr {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne "" ? $:
 set lines {}
 set failures {}
 
-proc report_and_exit {} {
-    global report_path lines failures
-    set handle [open $report_path w]
-    foreach line $lines {
-        puts $handle $line
-        puts $line
-    }
-    foreach failure $failures {
-        puts $handle "failure: $failure"
-        puts "failure: $failure"
-    }
-    set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-    puts $handle $verdict
-    puts $verdict
-    close $handle
-    exit [expr {[llength $failures] ? 1 : 0}]
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 lappend lines "Utilization and M7 reservation of the keyer layout" "database: $database"
 if {![file readable $database]} {

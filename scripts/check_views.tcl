@@ -1,5 +1,6 @@
 # Hand-off views against the routed block, port group by port group
 
+source [file join [file dirname [info script]] check_report.tcl]
 set corner $::env(VIEW_CORNER)
 set side $::env(CHECK_SIDE)
 if {$side ni {block top}} {
@@ -583,17 +584,4 @@ foreach analysis $analyses {
     }
 }
 
-set handle [open $report_path w]
-foreach line $lines {
-    puts $handle $line
-    puts $line
-}
-foreach failure $failures {
-    puts $handle "failure: $failure"
-    puts "failure: $failure"
-}
-set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-puts $handle $verdict
-puts $verdict
-close $handle
-exit [expr {[llength $failures] ? 1 : 0}]
+report_and_exit

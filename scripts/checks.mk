@@ -143,11 +143,12 @@ check-gating-fails:
 SPARE_BASE_DB ?= build/eco/flow/5_3_eco.odb
 
 .PHONY: spare-checks spare-checks-fail check-spare-distance check-spare-distance-fails check-scan-spare-fails
+.PHONY: check-spare-ties check-spare-ties-fails
 .PHONY: check-clock-spacing check-clock-spacing-fails
 
-spare-checks: check-spare-distance check-clock-spacing
+spare-checks: check-spare-distance check-spare-ties check-clock-spacing
 
-spare-checks-fail: check-spare-distance-fails check-scan-spare-fails check-clock-spacing-fails
+spare-checks-fail: check-spare-distance-fails check-spare-ties-fails check-scan-spare-fails check-clock-spacing-fails
 
 check-spare-distance:
 	@mkdir -p $(CHECKS_DIR)
@@ -164,6 +165,39 @@ check-spare-distance-fails:
 	    > $(CHECKS_DIR)/spare_cluster_missing_build.log 2>&1
 	$(call checks_expect_failure,CHECK_REPORT=$(CHECKS_DIR)/spare_missing_fails.rpt CHECK_DB=$(CHECKS_DIR)/spare_cluster_missing.odb \
 	    $(CHECKS_OPENROAD) scripts/check_spare_distance.tcl,spare_missing_fails,more than 25.0 um from every cluster centre)
+
+# Every spare input on its own cluster's tie net at the integration notes'
+# level, every output open, each cluster's mix, names and dont_touch
+check-spare-ties:
+	@mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/spare_ties.rpt
+	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECKS_DIR)/spare_ties.rpt $(CHECKS_OPENROAD) scripts/check_spare_ties.tcl \
+	    > $(CHECKS_DIR)/spare_ties.log 2>&1; head -n 5 $(CHECKS_DIR)/spare_ties.rpt; tail -n 3 $(CHECKS_DIR)/spare_ties.rpt
+	$(call checks_verdict,$(CHECKS_DIR)/spare_ties.rpt)
+
+# Three copies of the build, each with one wrong connection: an input on the
+# next cluster's tie, an input at the wrong level, and a flop's QN on a tie.
+SPARE_TIE_CASES := crossed:'spare_b03_NAND2x1_0/A is on spare_b04_tie_low' \
+    level:'spare_b05_NOR2x1_0/A is on spare_b05_tie_low, not on spare_b05_tie_high' \
+    output:'spare_m02_SDFHx1_0/QN is not open'
+
+check-spare-ties-fails:
+	@mkdir -p $(CHECKS_DIR)
+	$(call checks_expect_failure,CHECK_REPORT=$(CHECKS_DIR)/spare_ties_none_fails.rpt CHECK_DB=$(SPARE_BASE_DB) \
+	    $(CHECKS_OPENROAD) scripts/check_spare_ties.tcl,spare_ties_none_fails,holds no spare cells)
+	@set -e; for case in $(SPARE_TIE_CASES); do \
+	    edit=$${case%%:*}; expected=$${case#*:}; \
+	    CASE_EDIT=$$edit CASE_DB=$(CHECK_DB) CASE_OUTPUT=$(CHECKS_DIR)/spare_tie_$$edit.odb \
+	        $(CHECKS_OPENROAD) tests/cases/spare_tie_wrong.tcl > $(CHECKS_DIR)/spare_tie_$${edit}_build.log 2>&1 \
+	        || { tail -n 5 $(CHECKS_DIR)/spare_tie_$${edit}_build.log; exit 1; }; \
+	    if CHECK_DB=$(CHECKS_DIR)/spare_tie_$$edit.odb CHECK_REPORT=$(CHECKS_DIR)/spare_tie_$${edit}_fails.rpt \
+	        $(CHECKS_OPENROAD) scripts/check_spare_ties.tcl > $(CHECKS_DIR)/spare_tie_$${edit}_fails.log 2>&1; then \
+	        echo "spare_tie_$${edit}_fails: the check passed a bad input"; exit 1; fi; \
+	    grep -q "$$expected" $(CHECKS_DIR)/spare_tie_$${edit}_fails.log \
+	        || { echo "spare_tie_$${edit}_fails: failed, but not with '$$expected'"; cat $(CHECKS_DIR)/spare_tie_$${edit}_fails.log; exit 1; }; \
+	    echo "spare_tie_$${edit}_fails: failed as expected"; \
+	    rm -f $(CHECKS_DIR)/spare_tie_$$edit.odb; \
+	done
 
 # A spare flop whose SE is moved onto scan_en must fail the scan check. The
 # bad run writes into a folder of its own, so the good run's report stays.

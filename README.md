@@ -201,6 +201,13 @@ Closed:
 - the split wires: the spare ECO scans its start for wires split inside a
   pin of their own on a gcell line (19 nets in release 1.2) and routes
   those nets again;
+- the spare ties: `scripts/check_spare_ties.tcl` (`make check-spare-ties`,
+  part of the spare checks) holds every spare input on its own cluster's
+  tie net at the integration notes' level, every output open, each
+  cluster's mix, names and dont_touch. On run r14's build it read 1,860
+  inputs tied and 834 outputs open, and it fails on release 1.2's database
+  and on three copies with one wrong connection each. It came after commit
+  ca05363, so release 1.3's release run does not run it;
 - the second repair round, with the 5% derate, in a session of its own;
 - the model self-test, which now expects the specification's latency of
   49 clocks, passes 16 of 16 (the patched copy 20 of 20), and runs in CI.
@@ -231,9 +238,6 @@ Open:
 - The memory-channel clusters lie far from any clock leaf that a spare
   flop could use without a new branch (up to 127 um to a gated leaf and
   257 um to a free one).
-- The scan check passes over a spare flop whose CLK, D, SI and SE are each
-  driven by a tie-low cell, but does not check that the tie is its own
-  cluster's, that QN is open, or the combinational spares' ties.
 - Release 1.1's own ECO (`flow/eco.tcl`) still routes the whole block
   again, since it swaps thousands of cells' thresholds, and release 1.1
   is frozen.
