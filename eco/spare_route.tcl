@@ -72,7 +72,10 @@ foreach net [$block getNets] {
         }
     }
 }
-set split_nets [lsort -unique $split_nets]
+# The list is ordered by net name. Ordered by the handles, which carry the
+# objects' memory addresses, the nets were made anew in a different order in
+# each session, and the route with them (run r15 against run r14).
+set split_nets [lmap name [lsort -unique [lmap net $split_nets {$net getName}]] {$block findNet $name}]
 puts "spare route: [llength $split_nets] nets split inside a pin of their own"
 write_list $spare_dir/5_3_spare_split_nets.txt [lmap net $split_nets {$net getName}]
 
