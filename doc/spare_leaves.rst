@@ -120,8 +120,8 @@
      - ``clkbuf_leaf_16_u_pipe.u_shadow.shift_clk`` (BUFx8_ASAP7_75t_L)
      - 30
      - 3.0
-     - 27.7
-     - 32.3
+     - 27.6
+     - 32.4
      - ``u_pipe.u_shadow.delay[173]$_DFF_P_`` (chain 5)
    * - b05
      - 179.8, 171.5
@@ -320,8 +320,8 @@
      - ``clkbuf_leaf_3_u_pipe.u_horizontal.u_datapath.multiply_clk`` (BUFx8_ASAP7_75t_L)
      - 30
      - 84.1
-     - 55.4
-     - 4.6
+     - 55.3
+     - 4.7
      - ``u_pipe.u_horizontal.u_datapath.product_carry[218]$_DFF_P_`` (chain 0)
    * - b15
      - 3.2, 223.8
@@ -340,8 +340,8 @@
      - ``clkbuf_leaf_3_u_pipe.u_horizontal.u_datapath.multiply_clk`` (BUFx8_ASAP7_75t_L)
      - 30
      - 48.9
-     - 55.4
-     - 4.6
+     - 55.3
+     - 4.7
      - ``u_pipe.u_horizontal.u_datapath.product_carry[218]$_DFF_P_`` (chain 0)
    * - b16
      - 38.5, 223.7
@@ -360,8 +360,8 @@
      - ``clkbuf_leaf_3_u_pipe.u_horizontal.u_datapath.multiply_clk`` (BUFx8_ASAP7_75t_L)
      - 30
      - 13.6
-     - 55.4
-     - 4.6
+     - 55.3
+     - 4.7
      - ``u_pipe.u_horizontal.u_datapath.product_carry[218]$_DFF_P_`` (chain 0)
    * - b17
      - 73.8, 223.7

@@ -154,3 +154,13 @@ Runs
      - 0
      - 32,659
      - r14_spare_cells.rst
+   * - r15
+     - ca05363, clean clone, empty build folder and HOME
+     - Release run of release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` built releases 1.1, 1.2 and 1.3 from nothing in 4 h 39 min, gave SIGNOFF PASS for release 1.3 with the release bars, and passed the own checks and their bad inputs; the spare route differed from r14's (split nets made anew in a session-dependent order)
+     - +22.1 (SS, sign-off)
+     - 0
+     - +7.1 (FF, sign-off)
+     - 0
+     - 0
+     - 32,659
+     - r15_release_1_3.rst

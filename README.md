@@ -10,9 +10,9 @@ metal-only fixes. It is hardened as one flat
 ASAP7 block, `keyer`. The block is flat, so there is no hierarchy to time
 flat: sign-off times the whole block in one netlist.
 
-![Routed layout of the keyer](runs/r14/layout.png)
+![Routed layout of the keyer](runs/r15/layout.png)
 
-The picture is the routed block of release 1.3 (run r14): the eight line
+The picture is the routed block of release 1.3 (run r15, its release run): the eight line
 memories stand in a row on the south edge, the logic sits in the band
 above them, and the memory channels hold the capture and write-data
 registers. `doc/spare_clusters.png` shows where the spare clusters lie.
@@ -21,18 +21,22 @@ registers. `doc/spare_clusters.png` shows where the spare clusters lie.
 
 **Release 1.3** is release 1.2 plus 942 spare cells in 54 clusters, added as
 a placement ECO before fill (specification, Spare cells; integration notes,
-Spare cells). Its build and sign-off are run r14
-(`runs/r14_spare_cells.rst`), built from the inputs of commit 44300fa,
-which gave **SIGNOFF PASS** with `--record` for `signoff/keyer_spare.toml`
-and passed every own check,
-each seen to fail on its bad input. A clean clone of c4b7848 with an empty
-HOME, whose build folder was a copy of that development build, then ran
-`make signoff SIGNOFF_FLAGS=--release` in 41 minutes: no stage rebuilt,
-the clock rule read 357, 390 and 327 breaks, release 1.3 gave **SIGNOFF
-PASS** with the release bars, and every own check passed and failed on its
-bad input. Its release run, a clean clone that builds releases 1.1, 1.2
-and 1.3 from nothing, has not run yet, so release 1.3 has no tag. The ECO was made on release 1.2's database and nowhere
-else:
+Spare cells): commit ca05363 (tag v1.3), release run r15
+(`runs/r15_release_1_3.rst`). In a clean clone of ca05363 with an empty
+build folder and HOME, `make signoff SIGNOFF_FLAGS=--release` built
+releases 1.1, 1.2 and 1.3 from nothing in 4 hours 39 minutes, gave
+**SIGNOFF PASS** for `signoff/keyer_spare.toml` with the release bars, and
+passed every own check, each seen to fail on its bad input. Releases 1.1
+and 1.2 came out as before, their DEF, LEF, netlist and Liberty views byte
+for byte. Release 1.3's spare route came
+out other than in run r14, the development build of the same inputs
+(`runs/r14_spare_cells.rst`), since the route made its split nets anew in
+an order that changed from session to session; the figures differ by at
+most 0.1 ps and 27 nets routed again, and both builds passed sign-off.
+Main now orders those nets by name (commit c88c421), so a build of main
+gives a third route of release 1.3, which has not been built yet (see
+Open). The figures below are run r15's. The ECO was made on release 1.2's
+database and nowhere else:
 
 - the function is release 1.2's, so the patched copy and its synthesis
   serve as they are;
@@ -51,13 +55,14 @@ else:
   pins, pin order, outline, placement, clock tree and logic against
   release 1.2's database with an except on `spare_*`, and holds the ECO to
   its own targets: 942 cells added of at most 1,042, none moved, removed
-  or resized, and 587 nets routed again of at most 600.
+  or resized, and 560 nets routed again of at most 600 (587 in run r14).
 
 `scripts/check_clock_spacing.tcl` measures the clock rule. Release 1.1's
 whole-block route left 357 breaks, all at clock wire ends that the router
 writes without the rule beside a pin, and release 1.2 has 390. Of release
 1.2's breaks, 35 were made by its rule-off route, 28 of them beside
-clock wires that carried the rule. Release 1.3 has 327 and none of those 35.
+clock wires that carried the rule. Release 1.3 has 329 (run r15; 327 in
+run r14) and none of those 35.
 
 **Release 1.2** is release 1.1 plus the key invert ECO: commit 446a08f
 (tag v1.2), run r13 (`runs/r13_release_1_2.rst`). `CTRL` bit 5,
@@ -97,7 +102,7 @@ utilization of the scan-ready netlist, and the lock holds it
 |---|---|
 | Die | 253.26 um x 253.26 um, die_area_um2 = 64,140.6 |
 | Core | 248.94 um x 248.94 um, 61,971.1 um2 |
-| Utilization, routed | 52.70% (memories, cells and taps over the core, run r14; r13: 52.51%) |
+| Utilization, routed | 52.70% (memories, cells and taps over the core, run r15; r13: 52.51%) |
 
 The first estimate of 50,000 placed cells was not reached at HTAPS = 13,
 the largest filter the requirements allow. The planned size is corrected to
@@ -106,14 +111,15 @@ The lock's cell limit of 75,000 is twice that.
 
 ## Targets and results
 
-The figures are release 1.3's (run r14), with release 1.2's (run r13)
-where they differ.
+The figures are release 1.3's from its release run (run r15, commit
+ca05363), with release 1.2's (run r13) or the development build's (run
+r14) where they differ.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Full-load standard-cell power (own ceiling) | at most 8.5 mW at SS | 7.240 mW (r13: 7.238) | check-power | met |
-| Pixel clock setup | 941 ps at SS, 28 ps uncertainty, 5% OCV | +22.1 ps (SS), +257.4 (TT), +308.2 (FF); r13: +22.3 at SS | signoff slack | met |
-| Hold | 8 ps uncertainty, every corner | +7.1 ps (FF), +16.7 (TT), +27.3 (SS); r13: +6.6 at FF | signoff slack | met |
+| Pixel clock setup | 941 ps at SS, 28 ps uncertainty, 5% OCV | +22.1 ps (SS), +257.3 (TT), +308.2 (FF); r13: +22.3 at SS | signoff slack | met |
+| Hold | 8 ps uncertainty, every corner | +7.1 ps (FF), +16.6 (TT), +27.3 (SS); r13: +6.6 at FF | signoff slack | met |
 | Shift mode | 10 ns scan clocks | setup +5,644 ps, hold +7.1 ps | signoff slack | met |
 | Clock slew | 60 ps at TT | 55.4 ps (r13: 55.7) | signoff clocks | met |
 | Port registers | within 47 ps of the clock's mean | 18.4 ps (r13: 18.1) | signoff clocks | met |
@@ -135,10 +141,10 @@ where they differ.
 | Faults | each planted bug caught | 2 of 2 for the ECOs, 9 of 9 for release 1.1 | signoff faults | met |
 | Hand-off views | within 5 ps of the block | PASS at SS, TT and FF | check-views | met |
 | Spare reach (own) | every logic cell within 25 um of a cluster centre | 22.47 um at most | check-spare-distance | met |
-| Clock rule (own) | no more breaks than release 1.1's route (357) | 327 (r13: 390, r11: 357) | check-clock-spacing | met |
+| Clock rule (own) | no more breaks than release 1.1's route (357) | 329 (r14: 327, r13: 390, r11: 357) | check-clock-spacing | met |
 | ECO: cells added (own) | at most 1,042 (942 spares, 100 repair buffers) | 942 (no repair buffer) | signoff frozen, goals | met |
 | ECO: cells moved, removed or resized (own) | none | 0, 0, 0 | signoff frozen, goals | met |
-| ECO: nets routed again (own) | at most 600 | 587 | signoff frozen, goals | met |
+| ECO: nets routed again (own) | at most 600 | 560 (r14: 587) | signoff frozen, goals | met |
 | ECO: layout kept | ports, pins, pin order, outline, placement, clock tree, logic | no change but the spares | signoff frozen | met |
 
 Figures that rest on the memories' typical-only timing and power views are
@@ -152,7 +158,7 @@ Release 1.3's views are the spare build's: `make spare` writes them into
 so release 1.1's), so the pins and the outline are unchanged; the Liberty,
 netlist, SPEF and SDC are made again from release 1.3's database. The
 generated tables, the power report, the clock-leaves table and the
-cluster map come from release 1.3's build (run r14). The register map is
+cluster map come from release 1.3's release build (run r15). The register map is
 release 1.2's (`doc/integration.rst`, Register map in release 1.2).
 
 | File | Made by | Content |
@@ -169,7 +175,7 @@ Release 1.2's views stay in `build/eco/views/` and release 1.1's in
 `build/views/`. `make spare-own-checks` runs `check-views` on release
 1.3's views, which times the LEF and Liberty at a one-instance top level
 against the routed block at SS, TT and FF. With the OCV derates taken off
-both sides, every port group agrees within 5 ps (run r14). The Liberty
+both sides, every port group agrees within 5 ps (run r15). The Liberty
 views carry no derate and only the late clock-to-output path, so the
 margins that the top level must keep on top of its own are tabled in
 `doc/integration.rst`.
@@ -189,6 +195,10 @@ Closed:
   leaves in the integration notes, the placement, route, hold and repair
   stages, the sign-off configuration with `[frozen]` and its own targets,
   SIGNOFF PASS with `--record`, and the own checks with their bad inputs;
+- the release run of release 1.3 (run r15, tag v1.3): releases 1.1, 1.2
+  and 1.3 built from nothing in a clean clone of ca05363 with an empty
+  build folder and HOME, SIGNOFF PASS with the release bars, and every own
+  check passing and failing on its bad input, in 4 hours 39 minutes;
 - the router's readings of kept clock wires (run r14): it writes a clock
   net's M1 and M2 ends at its pins without the rule, and judges them by
   the rule once they are kept wires. A route with the rule on takes about
@@ -196,35 +206,38 @@ Closed:
   minutes;
 - the clock rule on releases 1.1, 1.2 and 1.3, measured by
   `scripts/check_clock_spacing.tcl` (`make clock-spacing-releases`):
-  357, 390 and 327 breaks, and none of the 35 that release 1.2's route
-  made is left in release 1.3;
+  357, 390 and 329 breaks (run r15), and none of the 35 that release
+  1.2's route made is left in release 1.3;
 - the split wires: the spare ECO scans its start for wires split inside a
   pin of their own on a gcell line (19 nets in release 1.2) and routes
   those nets again;
 - the spare ties: `scripts/check_spare_ties.tcl` (`make check-spare-ties`,
   part of the spare checks) holds every spare input on its own cluster's
   tie net at the integration notes' level, every output open, each
-  cluster's mix, names and dont_touch. On run r14's build it read 1,860
-  inputs tied and 834 outputs open, and it fails on release 1.2's database
-  and on three copies with one wrong connection each. It came after commit
-  ca05363, so release 1.3's release run does not run it;
+  cluster's mix, names and dont_touch. On the builds of runs r14 and r15
+  it read 1,860 inputs tied and 834 outputs open, and it fails on release
+  1.2's database and on three copies with one wrong connection each. It
+  came after commit ca05363, so release 1.3's release run did not run it;
+  it was run by hand on that run's build;
 - the second repair round, with the 5% derate, in a session of its own;
 - the model self-test, which now expects the specification's latency of
   49 clocks, passes 16 of 16 (the patched copy 20 of 20), and runs in CI.
 
 Open:
 
-- **Release run of release 1.3.** No run has built the chain of releases
-  from nothing since release 1.0. `make signoff SIGNOFF_FLAGS=--release`
-  in a clean clone at one commit, with an empty build folder and HOME,
-  must build releases 1.1, 1.2 and 1.3 and give SIGNOFF PASS for release
-  1.3 with its own checks. It takes hours, so it was not started in the
-  session of run r14. Release 1.3 gets its tag after it.
+- **Repeatable spare route.** The spare route of v1.3 made its 19 split
+  nets anew in the order of their handles, which carry memory addresses,
+  so each build routes release 1.3 a little differently (runs r14 and r15:
+  0 to 0.1 ps and 27 nets routed again apart, both SIGNOFF PASS). Main
+  orders them by name since commit c88c421. That route has not run: a
+  build of main makes release 1.3's spare stages again and gives a layout
+  that neither run has signed off, and a second build at one commit must
+  show the same DEF. Until then the hand-off is run r15's build of v1.3.
 - Release 1.2's route broke the clock rule in 35 places, 28 of them
   beside clock wires that carried the rule, and wrote every clock net
   again without the rule's marks. Release 1.3 mends all 35, but release
   1.2's database keeps them.
-- The 327 breaks left in release 1.3 all lie at clock wire ends beside
+- The 329 breaks left in release 1.3 (run r15) all lie at clock wire ends beside
   pins, which the router writes without the rule in a whole-block route
   too. Sign-off judges the kit's spacing there, not the rule's. That the
   router reads those ends by the rule only once they are kept rests on
