@@ -20,8 +20,10 @@ HOME:
    make signoff SIGNOFF_FLAGS=--release
 
 It ran at the Makefile's eight threads, from 23:57 to 04:36 UTC, 4 hours
-39 minutes, and exited 0. Nothing else ran beside it but one-thread and
-two-thread check sessions in the development checkout.
+39 minutes, and exited 0. Beside it ran only check sessions of one and two
+threads in the development checkout (00:00 to 00:13, during release 1.1's
+placement), and from 04:30 a CI run of eight threads on a clean clone of
+c88c421, during the own checks. Those can only have slowed it.
 
 Wall time by stage
 ------------------
