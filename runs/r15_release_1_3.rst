@@ -253,10 +253,34 @@ byte for byte release 1.2's. The picture ``runs/r15/layout.png`` is this
 run's routed block, and ``runs/r15/excerpts.txt`` holds short excerpts of
 its logs and reports.
 
+The fixed route on a scratch folder
+-----------------------------------
+
+After the run, ``eco/spare_route.tcl`` of commit c88c421 ran at eight
+threads on a copy of this run's spare placement, in a scratch folder
+outside any build. It listed the same 19 split nets, now by name, and
+ended clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1347.
+   [INFO DRT-0199]   Number of violations = 988.
+   [INFO DRT-0199]   Number of violations = 996.
+   [INFO DRT-0199]   Number of violations = 49.
+   [INFO DRT-0199]   Number of violations = 0.
+   spare route: detailed route took 47.3 min
+   spare route: 556 nets have new wires, 199 of them clock nets
+   spare route, extracted: setup 22.150726 hold 7.332302 slew 0 capacitance 0
+
+This is a third route of release 1.3, as expected. Its hold, repair round,
+views and sign-off were not run, and it ran once, so it does not show that
+the route now repeats.
+
 What this run does not show
 ---------------------------
 
 - That a second build gives the same release 1.3: the route differed from
-  run r14's by the cause above, and the fix has not run.
+  run r14's by the cause above, and the fixed route has run once, on a
+  scratch folder, without its later stages.
 - The stages were timed from the files that they wrote, not by a timer of
   each stage; a stage's minutes include make's reading of its inputs.

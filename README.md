@@ -229,9 +229,12 @@ Open:
   nets anew in the order of their handles, which carry memory addresses,
   so each build routes release 1.3 a little differently (runs r14 and r15:
   0 to 0.1 ps and 27 nets routed again apart, both SIGNOFF PASS). Main
-  orders them by name since commit c88c421. That route has not run: a
-  build of main makes release 1.3's spare stages again and gives a layout
-  that neither run has signed off, and a second build at one commit must
+  orders them by name since commit c88c421. That route ran once on a
+  scratch copy of run r15's placement and ended clean (556 nets with new
+  wires, 199 clock nets, setup +22.2 ps and hold +7.3 ps at the judge;
+  `runs/r15_release_1_3.rst`), but its later stages and sign-off have not
+  run. A build of main makes release 1.3's spare stages again and gives a
+  layout that no run has signed off, and a second build at one commit must
   show the same DEF. Until then the hand-off is run r15's build of v1.3.
 - Release 1.2's route broke the clock rule in 35 places, 28 of them
   beside clock wires that carried the rule, and wrote every clock net
