@@ -162,6 +162,7 @@ Register map
 Settings are written into staging registers. Writing ``CTRL`` with
 ``UPDATE`` set requests a transfer, and the whole staged set is copied into
 the active settings at the next start of frame taken on the video input.
+PENDING clears within 10 ``clk_reg`` cycles of that start of frame.
 Reads return the staged values, not the active ones. Unused bits read as
 zero. Staging registers are not reset, so software writes every setting
 before its first ``UPDATE``.
@@ -271,7 +272,14 @@ Where requests meet
    * - Register-domain reset while an update is pending
      - If the pixel domain has not yet copied the settings, the update is
        cancelled and PENDING clears. If it has copied them, the copy stands.
-       Staged values are kept in both cases.
+       A start of frame on the port in the ``clk_pix`` cycle in which the
+       register reset takes effect, or earlier, copies them; a later one
+       does not. Staged values are kept in both cases.
+   * - Pixel-domain reset falling 0 to 3 ``clk_pix`` cycles after a start
+       of frame that takes an update
+     - The update may stay pending, and the first start of frame after the
+       reset then takes it again. With ``rst_pix_n`` falling in cycle a, a
+       start of frame in cycle a+1 or a+2 is not taken.
    * - Back-to-back requests with ``reg_req`` held high
      - Each is taken once, one every two cycles, in the order presented.
    * - Start of frame in the cycle in which an update request becomes
@@ -308,9 +316,14 @@ edge after it rises. While a domain is in reset, its clock must run.
      - ``reg_ack`` low and no request taken. PENDING, WRITE_DROPPED and the
        copies of the status bits and ``FRAMES`` are cleared. Staging
        registers keep their contents. The pixel domain is not disturbed.
+       ``FRAMES`` reads 0 until the status transfer brings the count again,
+       within 24 ``clk_reg`` cycles of the reset's end.
 
 For ``rst_pix_n`` falling in cycle a, cycles a to a+2 still behave
-normally and the outputs are zero from cycle a+3. For ``rst_pix_n`` rising
+normally and the outputs are zero from cycle a+3. From a state in which the
+clock gates are closed, as at power-up or after scan shift, ``kout_valid``,
+``kout_sol`` and ``kout_sof`` are low from cycle a+4 and the keys are zero
+from cycle a+5. For ``rst_pix_n`` rising
 in cycle r, the input of cycle r+2 is the first one taken. For
 ``rst_reg_n``, the register domain is in reset at a ``clk_reg`` edge if the
 port was low two edges before, a request is taken at the first edge out of
@@ -319,4 +332,8 @@ reset, and an acknowledge already issued before the reset completes.
 The minimum lengths cover the synchronizer, the registered reset term that
 opens every clock gate while a reset is applied, and the round trip of the
 settings handshake across the other domain. Both resets may be applied
-together, and in any order.
+together, and in any order, once each domain has been reset since
+power-up. At power-up the two must be low together for at least 16
+``clk_pix`` cycles, because until a domain has been reset its power-up state
+reaches the other: ``STATUS`` can show events that never happened, and a
+start of frame can take an update with random settings.

@@ -51,8 +51,8 @@ integers.
      - ``kout_key`` = min(1023, (e + 32) >> 6),
        ``kout_shadow`` = min(1023, (sh + 32) >> 6).
 
-Rounding is half up everywhere and each result saturates before it is
-passed on, so a shaped key from 0xFFE0 to 0xFFFF gives 1023, never 0.
+The key generator truncates (p >> 2); every other step rounds half up, and
+each result saturates before it is passed on, so a shaped key from 0xFFE0 to 0xFFFF gives 1023, never 0.
 Coefficient sums may exceed 1.0; the saturation handles it. A unit's own
 enable changes only the values, never the timing: the key keeps its
 latency with the filter, erode/dilate or shadow switched off.
