@@ -164,3 +164,13 @@ Runs
      - 0
      - 32,659
      - r15_release_1_3.rst
+   * - r16
+     - 8ba8dd5, clean clone, empty build folder and HOME; a second clone for the repeat
+     - Release run of release 1.3.1: ``make signoff SIGNOFF_FLAGS=--release`` built releases 1.1, 1.2 and 1.3.1 from nothing in 3 h 28 min, gave SIGNOFF PASS with the release bars and passed the own checks and their 19 bad inputs; the spare stages built again in a second clone gave the same DEF, databases and views byte for byte; then ``--record``
+     - +22.2 (SS, sign-off)
+     - 0
+     - +7.1 (FF, sign-off)
+     - 0
+     - 0
+     - 32,659
+     - r16_release_1_3_1.rst

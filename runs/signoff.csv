@@ -49,7 +49,7 @@ keyer_spare,latency_spread_clocks,0
 keyer_spare,max_delays_ns,14.941
 keyer_spare,period_ns,0.941
 keyer_spare,power_mw,55.0624
-keyer_spare,setup_slack_ns,0.022113
+keyer_spare,setup_slack_ns,0.02215
 keyer_spare,synth_cells,33942
 keyer_spare,timed_endpoints,18588
-keyer_spare,wire_length_um,180844
+keyer_spare,wire_length_um,180834
