@@ -283,7 +283,7 @@ each before the first placement.
        figures are compared with release 1.2's.
      - The route log and its list of clock nets taken up,
        ``nets_rerouted``, ``check-clock-spacing`` on releases 1.1, 1.2 and
-       1.3, and the clock figures against release 1.2 (runs r14 and r15).
+       1.3, and the clock figures against release 1.2 (runs r14 to r16).
    * - P3
      - medium
      - A square grid that keeps every logic cell within 25 um needs a

@@ -320,8 +320,8 @@
      - ``clkbuf_leaf_3_u_pipe.u_horizontal.u_datapath.multiply_clk`` (BUFx8_ASAP7_75t_L)
      - 30
      - 84.1
-     - 55.3
-     - 4.7
+     - 55.4
+     - 4.6
      - ``u_pipe.u_horizontal.u_datapath.product_carry[218]$_DFF_P_`` (chain 0)
    * - b15
      - 3.2, 223.8
@@ -340,8 +340,8 @@
      - ``clkbuf_leaf_3_u_pipe.u_horizontal.u_datapath.multiply_clk`` (BUFx8_ASAP7_75t_L)
      - 30
      - 48.9
-     - 55.3
-     - 4.7
+     - 55.4
+     - 4.6
      - ``u_pipe.u_horizontal.u_datapath.product_carry[218]$_DFF_P_`` (chain 0)
    * - b16
      - 38.5, 223.7
@@ -360,8 +360,8 @@
      - ``clkbuf_leaf_3_u_pipe.u_horizontal.u_datapath.multiply_clk`` (BUFx8_ASAP7_75t_L)
      - 30
      - 13.6
-     - 55.3
-     - 4.7
+     - 55.4
+     - 4.6
      - ``u_pipe.u_horizontal.u_datapath.product_carry[218]$_DFF_P_`` (chain 0)
    * - b17
      - 73.8, 223.7

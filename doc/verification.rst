@@ -441,8 +441,9 @@ CI runs the clock-rule check on a small block built from the kit's LEFs
 (``tests/cases/clock_rule_block.tcl``), clean and with a signal wire at the
 kit's spacing beside the clock, and the reach check on the placed design,
 which holds no spare. The tie check needs a layout with spares, so it runs
-only in ``make spare-own-checks`` and ``make signoff``. It came after the
-commit of release 1.3's release run (run r15), so that run's ``make
-signoff`` did not run it; it was run by hand on the databases of runs r14
-and r15, and on both read 942 spares in 54 clusters with 1,860 inputs tied
-(918 high, 942 low) and 834 outputs open, and failed on each bad input.
+only in ``make spare-own-checks`` and ``make signoff``. Release 1.3.1's
+release run (run r16) ran it in ``make signoff``: it read 942 spares in 54
+clusters with 1,860 inputs tied (918 high, 942 low) and 834 outputs open,
+and failed on each of its four bad inputs. It came after the commit of
+release 1.3's release run (run r15), so on release 1.3's builds of runs
+r14 and r15 it was run by hand, with the same readings.

@@ -240,8 +240,8 @@ check-clock-spacing-fails:
 # build. HANDOFF_RUN and HANDOFF_COMMIT name the run that made that build,
 # HANDOFF_BUILD may point at a build kept elsewhere, such as the ECO's, and
 # HANDOFF_SIGNOFF at its sign-off run.
-HANDOFF_RUN ?= r15
-HANDOFF_COMMIT ?= ca05363
+HANDOFF_RUN ?= r16
+HANDOFF_COMMIT ?= 8ba8dd5
 HANDOFF_BUILD ?= build/spare
 HANDOFF_SIGNOFF ?= build/signoff/keyer_spare
 HANDOFF_WORK ?= build/handoff

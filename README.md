@@ -10,33 +10,36 @@ metal-only fixes. It is hardened as one flat
 ASAP7 block, `keyer`. The block is flat, so there is no hierarchy to time
 flat: sign-off times the whole block in one netlist.
 
-![Routed layout of the keyer](runs/r15/layout.png)
+![Routed layout of the keyer](runs/r16/layout.png)
 
-The picture is the routed block of release 1.3 (run r15, its release run): the eight line
+The picture is the routed block of release 1.3.1 (run r16, its release run): the eight line
 memories stand in a row on the south edge, the logic sits in the band
 above them, and the memory channels hold the capture and write-data
 registers. `doc/spare_clusters.png` shows where the spare clusters lie.
 
 ## Status
 
-**Release 1.3** is release 1.2 plus 942 spare cells in 54 clusters, added as
-a placement ECO before fill (specification, Spare cells; integration notes,
-Spare cells): commit ca05363 (tag v1.3), release run r15
-(`runs/r15_release_1_3.rst`). In a clean clone of ca05363 with an empty
-build folder and HOME, `make signoff SIGNOFF_FLAGS=--release` built
-releases 1.1, 1.2 and 1.3 from nothing in 4 hours 39 minutes, gave
+**Release 1.3.1** is release 1.3 with a spare route that repeats: commit
+8ba8dd5 (tag v1.3.1), release run r16 (`runs/r16_release_1_3_1.rst`).
+Release 1.3 is release 1.2 plus 942 spare cells in 54 clusters, added as
+a placement ECO before fill (specification, Spare cells; integration
+notes, Spare cells). Its route made 19 split nets anew in the order of
+their handles, which carry memory addresses, so each session routed it a
+little differently (runs r14 and r15); release 1.3.1 orders them by name
+(commit c88c421) and changes nothing else. In a clean clone of 8ba8dd5
+with an empty build folder and HOME, `make signoff SIGNOFF_FLAGS=--release`
+built releases 1.1, 1.2 and 1.3.1 from nothing in 3 hours 28 minutes, gave
 **SIGNOFF PASS** for `signoff/keyer_spare.toml` with the release bars, and
-passed every own check, each seen to fail on its bad input. Releases 1.1
-and 1.2 came out as before, their DEF, LEF, netlist and Liberty views byte
-for byte. Release 1.3's spare route came
-out other than in run r14, the development build of the same inputs
-(`runs/r14_spare_cells.rst`), since the route made its split nets anew in
-an order that changed from session to session; the figures differ by at
-most 0.1 ps and 27 nets routed again, and both builds passed sign-off.
-Main now orders those nets by name (commit c88c421), so a build of main
-gives a third route of release 1.3, which has not been built yet (see
-Open). The figures below are run r15's. The ECO was made on release 1.2's
-database and nowhere else:
+passed every own check, each seen to fail on its bad input. A second clone
+built the spare stages again from that run's spare placement and gave the
+same DEF, databases, netlist, LEF and Liberty views byte for byte; the
+route also gave, to the last digit, the counts and figures of the scratch
+route in run r15's record, which ran on another machine from run r15's
+spare placement.
+`runs/r16/checksums.txt` lists the SHA-256 of each release's DEF and views
+for comparing later builds (`scripts/build_checksums.sh`). The figures
+below are run r16's. The ECO was made on release 1.2's database and
+nowhere else:
 
 - the function is release 1.2's, so the patched copy and its synthesis
   serve as they are;
@@ -45,9 +48,10 @@ database and nowhere else:
   legalizes the spares with every start cell locked;
 - `eco/spare_route.tcl` routes the 108 tie nets and the 19 nets split
   inside a pin of their own (the DRT-1231 cause of run r12) with the clock
-  tree's double-spacing rule kept on every clock net. The router took up
-  200 clock nets and routed them again under their rule;
-- `eco/spare_hold.tcl` writes back, as they stood, the 37 clock nets whose
+  tree's double-spacing rule kept on every clock net, in the order of the
+  nets' names. The router took up 199 clock nets and routed them again
+  under their rule;
+- `eco/spare_hold.tcl` writes back, as they stood, the 38 clock nets whose
   shapes the route left in place, and `eco/spare_repair.tcl`, the second
   repair round with the 5% derate in a session of its own, found nothing
   to repair;
@@ -55,14 +59,21 @@ database and nowhere else:
   pins, pin order, outline, placement, clock tree and logic against
   release 1.2's database with an except on `spare_*`, and holds the ECO to
   its own targets: 942 cells added of at most 1,042, none moved, removed
-  or resized, and 560 nets routed again of at most 600 (587 in run r14).
+  or resized, and 558 nets routed again of at most 600 (560 in run r15,
+  587 in run r14).
 
 `scripts/check_clock_spacing.tcl` measures the clock rule. Release 1.1's
 whole-block route left 357 breaks, all at clock wire ends that the router
 writes without the rule beside a pin, and release 1.2 has 390. Of release
 1.2's breaks, 35 were made by its rule-off route, 28 of them beside
-clock wires that carried the rule. Release 1.3 has 329 (run r15; 327 in
-run r14) and none of those 35.
+clock wires that carried the rule. Release 1.3.1 has 330 (run r16; release
+1.3 has 329 in run r15 and 327 in run r14) and none of those 35.
+
+**Release 1.3** is commit ca05363 (tag v1.3), release run r15
+(`runs/r15_release_1_3.rst`), SIGNOFF PASS with the release bars. Its
+tagged commit still routes the spares in a session-dependent order, so a
+build of v1.3 need not give run r15's layout; release 1.3.1 replaces it
+for hand-off.
 
 **Release 1.2** is release 1.1 plus the key invert ECO: commit 446a08f
 (tag v1.2), run r13 (`runs/r13_release_1_2.rst`). `CTRL` bit 5,
@@ -83,8 +94,9 @@ power from 10.163 to 7.236 mW with a new clock tree. Its build is the
 start of release 1.2, whose build is the start of release 1.3.
 
 **Release 1.0** is commit d3b25d4 (tag v1.0), run r09
-(`runs/r09_release.rst`). The tagged commits of releases 1.2, 1.1 and 1.0
-are unchanged, so each still builds as it did. On main, no input of their
+(`runs/r09_release.rst`). The tagged commits of releases 1.3, 1.2, 1.1 and
+1.0 are unchanged, so each still builds as it did (release 1.3 with its
+session-dependent spare route). On main, no input of their
 layouts has changed since; release 1.3 corrected the expected latency in
 the model's self-test and dropped that line's hunk from `eco/model.patch`.
 
@@ -102,7 +114,7 @@ utilization of the scan-ready netlist, and the lock holds it
 |---|---|
 | Die | 253.26 um x 253.26 um, die_area_um2 = 64,140.6 |
 | Core | 248.94 um x 248.94 um, 61,971.1 um2 |
-| Utilization, routed | 52.70% (memories, cells and taps over the core, run r15; r13: 52.51%) |
+| Utilization, routed | 52.70% (memories, cells and taps over the core, run r16; r13: 52.51%) |
 
 The first estimate of 50,000 placed cells was not reached at HTAPS = 13,
 the largest filter the requirements allow. The planned size is corrected to
@@ -111,14 +123,14 @@ The lock's cell limit of 75,000 is twice that.
 
 ## Targets and results
 
-The figures are release 1.3's from its release run (run r15, commit
-ca05363), with release 1.2's (run r13) or the development build's (run
-r14) where they differ.
+The figures are release 1.3.1's from its release run (run r16, commit
+8ba8dd5), with release 1.3's (run r15), release 1.2's (run r13) or the
+development build's (run r14) where they differ.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Full-load standard-cell power (own ceiling) | at most 8.5 mW at SS | 7.240 mW (r13: 7.238) | check-power | met |
-| Pixel clock setup | 941 ps at SS, 28 ps uncertainty, 5% OCV | +22.1 ps (SS), +257.3 (TT), +308.2 (FF); r13: +22.3 at SS | signoff slack | met |
+| Pixel clock setup | 941 ps at SS, 28 ps uncertainty, 5% OCV | +22.2 ps (SS), +257.3 (TT), +308.2 (FF); r15: +22.1, r13: +22.3 at SS | signoff slack | met |
 | Hold | 8 ps uncertainty, every corner | +7.1 ps (FF), +16.6 (TT), +27.3 (SS); r13: +6.6 at FF | signoff slack | met |
 | Shift mode | 10 ns scan clocks | setup +5,644 ps, hold +7.1 ps | signoff slack | met |
 | Clock slew | 60 ps at TT | 55.4 ps (r13: 55.7) | signoff clocks | met |
@@ -141,10 +153,10 @@ r14) where they differ.
 | Faults | each planted bug caught | 2 of 2 for the ECOs, 9 of 9 for release 1.1 | signoff faults | met |
 | Hand-off views | within 5 ps of the block | PASS at SS, TT and FF | check-views | met |
 | Spare reach (own) | every logic cell within 25 um of a cluster centre | 22.47 um at most | check-spare-distance | met |
-| Clock rule (own) | no more breaks than release 1.1's route (357) | 329 (r14: 327, r13: 390, r11: 357) | check-clock-spacing | met |
+| Clock rule (own) | no more breaks than release 1.1's route (357) | 330 (r15: 329, r14: 327, r13: 390, r11: 357) | check-clock-spacing | met |
 | ECO: cells added (own) | at most 1,042 (942 spares, 100 repair buffers) | 942 (no repair buffer) | signoff frozen, goals | met |
 | ECO: cells moved, removed or resized (own) | none | 0, 0, 0 | signoff frozen, goals | met |
-| ECO: nets routed again (own) | at most 600 | 560 (r14: 587) | signoff frozen, goals | met |
+| ECO: nets routed again (own) | at most 600 | 558 (r15: 560, r14: 587) | signoff frozen, goals | met |
 | ECO: layout kept | ports, pins, pin order, outline, placement, clock tree, logic | no change but the spares | signoff frozen | met |
 
 Figures that rest on the memories' typical-only timing and power views are
@@ -153,12 +165,12 @@ each memory in power and IR drop.
 
 ## Hand-off
 
-Release 1.3's views are the spare build's: `make spare` writes them into
+Release 1.3.1's views are the spare build's: `make spare` writes them into
 `build/spare/views/`. The LEF abstract is byte for byte release 1.2's (and
 so release 1.1's), so the pins and the outline are unchanged; the Liberty,
-netlist, SPEF and SDC are made again from release 1.3's database. The
+netlist, SPEF and SDC are made again from release 1.3.1's database. The
 generated tables, the power report, the clock-leaves table and the
-cluster map come from release 1.3's release build (run r15). The register map is
+cluster map come from release 1.3.1's release build (run r16). The register map is
 release 1.2's (`doc/integration.rst`, Register map in release 1.2).
 
 | File | Made by | Content |
@@ -173,9 +185,9 @@ release 1.2's (`doc/integration.rst`, Register map in release 1.2).
 
 Release 1.2's views stay in `build/eco/views/` and release 1.1's in
 `build/views/`. `make spare-own-checks` runs `check-views` on release
-1.3's views, which times the LEF and Liberty at a one-instance top level
+1.3.1's views, which times the LEF and Liberty at a one-instance top level
 against the routed block at SS, TT and FF. With the OCV derates taken off
-both sides, every port group agrees within 5 ps (run r15). The Liberty
+both sides, every port group agrees within 5 ps (run r16). The Liberty
 views carry no derate and only the late clock-to-output path, so the
 margins that the top level must keep on top of its own are tabled in
 `doc/integration.rst`.
@@ -199,55 +211,64 @@ Closed:
   and 1.3 built from nothing in a clean clone of ca05363 with an empty
   build folder and HOME, SIGNOFF PASS with the release bars, and every own
   check passing and failing on its bad input, in 4 hours 39 minutes;
+- the repeatable spare route of release 1.3.1 (run r16, tag v1.3.1): the
+  split nets ordered by name, releases 1.1, 1.2 and 1.3.1 built from
+  nothing in a clean clone of 8ba8dd5 with an empty build folder and HOME
+  in 3 hours 28 minutes, SIGNOFF PASS with the release bars, every own
+  check passing and each of the 19 bad inputs failing, and a second build
+  of the spare stages in another clone giving the same DEF, databases and
+  views byte for byte (SPEF, SDC and GDS apart from their dates), and
+  release 1.3.1's rows of `runs/signoff.csv` written by `--record` on that
+  build;
 - the router's readings of kept clock wires (run r14): it writes a clock
   net's M1 and M2 ends at its pins without the rule, and judges them by
   the rule once they are kept wires. A route with the rule on takes about
   200 clock nets up and routes them again under their rule, in 40 to 45
   minutes;
-- the clock rule on releases 1.1, 1.2 and 1.3, measured by
+- the clock rule on releases 1.1, 1.2 and 1.3.1, measured by
   `scripts/check_clock_spacing.tcl` (`make clock-spacing-releases`):
-  357, 390 and 329 breaks (run r15), and none of the 35 that release
-  1.2's route made is left in release 1.3;
+  357, 390 and 330 breaks (run r16), and none of the 35 that release
+  1.2's route made is left in release 1.3.1;
 - the split wires: the spare ECO scans its start for wires split inside a
   pin of their own on a gcell line (19 nets in release 1.2) and routes
   those nets again;
 - the spare ties: `scripts/check_spare_ties.tcl` (`make check-spare-ties`,
   part of the spare checks) holds every spare input on its own cluster's
   tie net at the integration notes' level, every output open, each
-  cluster's mix, names and dont_touch. On the builds of runs r14 and r15
-  it read 1,860 inputs tied and 834 outputs open, and it fails on release
-  1.2's database and on three copies with one wrong connection each. It
-  came after commit ca05363, so release 1.3's release run did not run it;
-  it was run by hand on that run's build;
+  cluster's mix, names and dont_touch. In release 1.3.1's release run
+  (run r16) it read 1,860 inputs tied and 834 outputs open, and it failed
+  on release 1.2's database and on three copies with one wrong connection
+  each. Release 1.3's release run came before it; it was run by hand on
+  that run's build, with the same readings;
+- the documents' account of the resets at power-up (both resets low
+  together for 16 clk_pix cycles at power-up, then in any order), of a
+  pixel reset from closed clock gates (flags low from a+4, keys zero from
+  a+5), of the key generator's truncation, and of PENDING, FRAMES and
+  the settings copy around each reset (interface document, Register map,
+  Where requests meet and Resets; integration notes, Resets;
+  specification, Function);
 - the second repair round, with the 5% derate, in a session of its own;
 - the model self-test, which now expects the specification's latency of
   49 clocks, passes 16 of 16 (the patched copy 20 of 20), and runs in CI.
 
 Open:
 
-- **Repeatable spare route.** The spare route of v1.3 made its 19 split
-  nets anew in the order of their handles, which carry memory addresses,
-  so each build routes release 1.3 a little differently (runs r14 and r15:
-  0 to 0.1 ps and 27 nets routed again apart, both SIGNOFF PASS). Main
-  orders them by name since commit c88c421. That route ran once on a
-  scratch copy of run r15's placement and ended clean (556 nets with new
-  wires, 199 clock nets, setup +22.2 ps and hold +7.3 ps at the judge;
-  `runs/r15_release_1_3.rst`), but its later stages and sign-off have not
-  run. A build of main makes release 1.3's spare stages again and gives a
-  layout that no run has signed off, and a second build at one commit must
-  show the same DEF. Until then the hand-off is run r15's build of v1.3.
 - Release 1.2's route broke the clock rule in 35 places, 28 of them
   beside clock wires that carried the rule, and wrote every clock net
-  again without the rule's marks. Release 1.3 mends all 35, but release
+  again without the rule's marks. Release 1.3.1 mends all 35, but release
   1.2's database keeps them.
-- The 329 breaks left in release 1.3 (run r15) all lie at clock wire ends beside
+- The 330 breaks left in release 1.3.1 (run r16) all lie at clock wire ends beside
   pins, which the router writes without the rule in a whole-block route
   too. Sign-off judges the kit's spacing there, not the rule's. That the
   router reads those ends by the rule only once they are kept rests on
   the geometry and on the markers of one route trial, since the router's
   source is not on this machine.
-- The 37 clock nets that the route left in place keep release 1.2's wires
+- The 38 clock nets that the route left in place keep release 1.2's wires
   without the rule's marks.
+- The spare route repeats at the Makefile's eight threads; no other thread
+  count was tried. Releases 1.1 and 1.2 of run r16 match run r15's router
+  counts pass by pass, but run r15's files were not at hand to compare
+  byte for byte; later builds can be held to `runs/r16/checksums.txt`.
 - Two band clusters (b00 and b23) lie over no logic cell within 25 um. The
   lattice covers the whole band, so a later change anywhere in it has
   spares in reach.
@@ -293,18 +314,19 @@ Open:
 | `make place` | Synthesis through detailed placement, into `build/flow/` |
 | `make gds` | Every stage to the routed, filled and streamed block |
 | `make views` | Release 1.1's GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC, into `build/views/` |
-| `make signoff` | Releases 1.1, 1.2 and 1.3 built to their views, the clock rule measured on all three, then `signoff run signoff/keyer_spare.toml`, the own checks and their runs on bad inputs for release 1.3 (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | Releases 1.1, 1.2 and 1.3.1 built to their views, the clock rule measured on all three, then `signoff run signoff/keyer_spare.toml`, the own checks and their runs on bad inputs for release 1.3 (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make signoff-1.1`, `make signoff-1.2` | The sign-off and own checks of release 1.1 or 1.2 again |
 | `make own-checks` | Power ratios, gated flops, SLVT share, utilization and M7, reset, scan, gating and views checks |
 | `make model-test` | The model self-tests of release 1.1 and of the patched copy |
 | `make eco-source` | The patched copy of the RTL, model and testbench, with its test cases, in `build/eco/src/` |
 | `make eco` | The patched synthesis, then the key invert ECO on release 1.1's database, its fill, GDS and views, into `build/eco/` (release 1.2) |
-| `make spare` | The spare-cell ECO on release 1.2's database (placement, route, hold, repair), its fill, GDS and views, into `build/spare/` (release 1.3) |
+| `make spare` | The spare-cell ECO on release 1.2's database (placement, route, hold, repair), its fill, GDS and views, into `build/spare/` (release 1.3.1) |
 | `make spare-signoff` | `make spare`, then `signoff run signoff/keyer_spare.toml`, `make spare-own-checks` and `make spare-own-checks-fail` |
-| `make clock-spacing-releases` | The clock-rule check on the final databases of releases 1.1, 1.2 and 1.3, into `build/clock-spacing/` |
-| `make spare-handoff` | The clock-leaves table and the cluster map from release 1.3's build |
-| `make handoff-figures` | The generated tables of the integration notes and the power report, from `build/spare/` (release 1.3) |
+| `make clock-spacing-releases` | The clock-rule check on the final databases of releases 1.1, 1.2 and 1.3.1, into `build/clock-spacing/` |
+| `make spare-handoff` | The clock-leaves table and the cluster map from release 1.3.1's build |
+| `make handoff-figures` | The generated tables of the integration notes and the power report, from `build/spare/` (release 1.3.1) |
 | `make picture-STAGE` | A picture of `build/flow/STAGE.odb` |
+| `scripts/build_checksums.sh [BUILD]` | The SHA-256 of each release's DEF, netlist, LEF and Liberty views in a build folder, to compare with `runs/r16/checksums.txt` |
 | `python3 model/make_cases.py` | Writes the test cases in `tests/cases/` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
