@@ -37,8 +37,11 @@ route also gave, to the last digit, the counts and figures of the scratch
 route in run r15's record, which ran on another machine from run r15's
 spare placement.
 `runs/r16/checksums.txt` lists the SHA-256 of each release's DEF and views
-for comparing later builds (`scripts/build_checksums.sh`). The figures
-below are run r16's. The ECO was made on release 1.2's database and
+for comparing later builds (`scripts/build_checksums.sh`). Since
+8ba8dd5, main has changed only documents, run records, the hand-off
+defaults in `scripts/checks.mk` and that script: `make spare` on main with
+a copy of run r16's build rebuilt nothing, and the checksums stayed the
+same. The figures below are run r16's. The ECO was made on release 1.2's database and
 nowhere else:
 
 - the function is release 1.2's, so the patched copy and its synthesis
