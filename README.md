@@ -272,6 +272,11 @@ Open:
   count was tried. Releases 1.1 and 1.2 of run r16 match run r15's router
   counts pass by pass, but run r15's files were not at hand to compare
   byte for byte; later builds can be held to `runs/r16/checksums.txt`.
+- The reset statements of the interface document for a start from random
+  power-up states (outputs zero from a+4 and a+5, the power-up rule for
+  the two resets), the bound of 10 `clk_reg` cycles on PENDING and the
+  settings copy around each reset rest on simulations that are not among
+  the project's tests; no test of the bench or of `tests/` holds them.
 - Two band clusters (b00 and b23) lie over no logic cell within 25 um. The
   lattice covers the whole band, so a later change anywhere in it has
   spares in reach.
